@@ -162,17 +162,34 @@ picture-$(1): report-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rule,$(level))))
 
+# clock tree, routing, fill, extraction and GDS. The flow follows file dates
+# only, so the stages from the tree on are cleared when their scripts and
+# settings change in content.
+ROUTE_INPUTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/common.mk
+
+define route_rule
+.PHONY: route-$(1)
+route-$(1): place-$(1)
+	sum=$$$$(cat $(ROUTE_INPUTS) flow/$(1)/config.mk | sha1sum | cut -c1-40); \
+	if [ "$$$$sum" != "$$$$(cat $(FLOW_BUILD)/$(1)/route.sum 2>/dev/null)" ]; then \
+	  rm -f $(call flow_results,$(1))/4_* $(call flow_results,$(1))/5_* $(call flow_results,$(1))/6_*; \
+	fi; \
+	echo $$$$sum > $(FLOW_BUILD)/$(1)/route.sum
+	$(call flow_make,$(1)) finish
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_rule,$(level))))
+
 # partition abstracts for the top: the LEF and a timing view per corner, each
 # corner in a session of its own
 define abstract_rule
 .PHONY: abstract-$(1)
-abstract-$(1): report-$(1)
-	$(call flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_ss \
-	  ABSTRACT_STAGE=3_place LEVEL_SDC=$(CURDIR)/constraints/$(1).sdc VIEWS_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1)/views VIEW_CORNER=ss
-	$(call flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_tt CORNER=TC \
-	  ABSTRACT_STAGE=3_place LEVEL_SDC=$(CURDIR)/constraints/$(1).sdc VIEWS_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1)/views VIEW_CORNER=tt
-	$(call flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_ff CORNER=BC \
-	  ABSTRACT_STAGE=3_place LEVEL_SDC=$(CURDIR)/constraints/$(1).sdc VIEWS_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1)/views VIEW_CORNER=ff
+abstract-$(1): route-$(1)
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_ss CORNERS= CORNER=WC \
+	  ABSTRACT_STAGE=6_final LEVEL_SDC=$(CURDIR)/constraints/$(1).sdc VIEWS_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1)/views VIEW_CORNER=ss
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_tt CORNERS= CORNER=TC \
+	  ABSTRACT_STAGE=6_final LEVEL_SDC=$(CURDIR)/constraints/$(1).sdc VIEWS_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1)/views VIEW_CORNER=tt
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_ff CORNERS= CORNER=BC \
+	  ABSTRACT_STAGE=6_final LEVEL_SDC=$(CURDIR)/constraints/$(1).sdc VIEWS_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1)/views VIEW_CORNER=ff
 endef
 $(foreach level,pta_adapter pta_hub,$(eval $(call abstract_rule,$(level))))
 
