@@ -6,13 +6,14 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 set ::env(TIMING_VIEW) 1
+set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
 
 set views $::env(VIEWS_DIR)
 file mkdir $views
-set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) $views/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

@@ -30,3 +30,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 export SKIP_REPORT_METRICS = 1
+
+# Repair sees the slow corner for setup and the fast one for hold, the SRAMs
+# (typical only) in both. Levels with hardened blocks add the blocks' views.
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_VIEWS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_VIEWS)
+export LEVEL_SDC = $(SDC_FILE)
+
+# clock tree
+# Port budgets follow the built tree, so timing repair after the tree runs in
+# the hook, once the constraints have been read again.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_LEAF_MACROS = fakeram*
+# Flat timing of a partition inside the top reads hold 4 to 6 ps worse than
+# the partition alone, and the SRAM inputs need 50 ps of hold at every corner.
+export HOLD_SLACK_MARGIN = 15

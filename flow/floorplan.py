@@ -29,7 +29,7 @@ M4_OFFSET, M4_PITCH = 0.012, 0.048
 # six M2 tracks a row besides the rail
 M2_PITCH = 0.270 / 6
 M3_PITCH = 0.036
-M6_PITCH = 0.064
+M6_OFFSET, M6_PITCH = 0.016, 0.064
 # a partition placed at a multiple of this lands on the site grid and on the
 # M3 to M5 tracks of the top
 PLACE_GRID = 0.432
@@ -54,6 +54,10 @@ SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 
 # egress banks in two facing columns with the bank logic between them
 EGRESS_CHANNEL = 10.8
+# Rows between SRAMs stacked in a column. The lowest pins of the upper SRAM sit
+# at its bottom edge, and with the two abutted the router could reach them only
+# against the lower SRAM's obstruction.
+STACK_GAP = 4 * 0.270
 # rows at the hub's west end for the configuration registers and their pins,
 # which would otherwise meet the back of the first SRAM
 HUB_WEST_STRIP = 10.8
@@ -200,7 +204,11 @@ ADAPTER_TX = ["tp_tx_valid", "tp_tx_sop", "tp_tx_data", "tp_tx_ready"]
 ADAPTER_RX = ["tp_rx_valid", "tp_rx_sop", "tp_rx_data", "tp_rx_ready"]
 HUB_FABRIC = ["fab_dn_valid", "fab_dn_data", "fab_dn_last", "fab_dn_ready",
               "fab_up_valid", "fab_up_data", "fab_up_last", "fab_up_ready", "fab_up_accept"]
-HUB_WEST = ["clk", "rst_n", "test_mode", "scan_en", "cfg_*", "sts_*"]
+# The hub's west edge takes its 620 configuration, status, clock and scan pins
+# on two layers, every third track of each, so that the top's wires can reach
+# them from its register file.
+HUB_WEST_M4 = ["clk", "rst_n", "test_mode", "scan_en", "cfg_mem_base", "cfg_mem_limit"]
+HUB_WEST_M6 = ["cfg_bus_*", "cfg_completer_id", "cfg_io_*", "cfg_port_enable", "cfg_stop", "sts_*"]
 HUB_SCAN = ["scan_in", "scan_out"]
 # 256-bit data each way with valid, ready, last and the three accept bits.
 # The hub's row, and through it the adapter's link pins, are laid out for these.
@@ -249,17 +257,17 @@ def adapter(record, ports, link_offset=None):
     # egress banks: two columns facing a shared channel at the north-west
     x_west = core[0]
     x_east = snap(core[0] + sram_w + EGRESS_CHANNEL, SITE, up=True)
-    y_top = snap(core[3] - 2 * sram_h - core[1], ROW) + core[1]
+    y_top = snap(core[3] - 2 * sram_h - STACK_GAP - core[1], ROW) + core[1]
     egress = []
     for row in range(2):
-        y = round(y_top + row * sram_h, 4)
+        y = round(y_top + row * (sram_h + STACK_GAP), 4)
         egress.append((x_west, y, "MY"))
         egress.append((x_east, y, "R0"))
     level.macros.append((sram, "u_banks.*", egress))
 
     # reassembly banks: one column at the south-east, pins facing west
     x_rx = snap(core[2] - sram_w, SITE)
-    level.macros.append((sram, "u_rx.*", [(x_rx, core[1], "R0"), (x_rx, round(core[1] + sram_h, 4), "R0")]))
+    level.macros.append((sram, "u_rx.*", [(x_rx, core[1], "R0"), (x_rx, round(core[1] + sram_h + STACK_GAP, 4), "R0")]))
 
     # hub interface at the north edge, the link group where the hub's SRAMs
     # for the port stand, and the other pins on its west side
@@ -434,12 +442,14 @@ def hub(record, ports, adapter_level, row, row_width):
     scan_pins = count_pins(ports, HUB_SCAN)
     level.pins.append(Slots("N", "M5", round(fabric_first - (scan_pins + 10) * M5_PITCH, 4), M5_PITCH, HUB_SCAN, scan_pins))
 
-    # Configuration, status, clock, reset and scan at the west edge. Every
-    # other track where they fit, so that the router can reach each pin.
-    west = count_pins(ports, HUB_WEST)
-    step = 2 * M4_PITCH if west * 2 * M4_PITCH < level.die[1] - 2 * PARTITION_MARGIN else M4_PITCH
-    west_first = track(level.die[1] / 2 - west * step / 2, M4_OFFSET, M4_PITCH)
-    level.pins.append(Slots("W", "M4", west_first, step, HUB_WEST, west))
+    # configuration, status, clock, reset and scan at the west edge
+    for layer, offset, pitch, patterns in (("M4", M4_OFFSET, M4_PITCH, HUB_WEST_M4), ("M6", M6_OFFSET, M6_PITCH, HUB_WEST_M6)):
+        west = count_pins(ports, patterns)
+        step = 3 * pitch
+        if west * step > level.die[1] - 2 * PARTITION_MARGIN:
+            sys.exit(f"the hub's west pins on {layer} run past its edge")
+        west_first = track(level.die[1] / 2 - west * step / 2, offset, pitch)
+        level.pins.append(Slots("W", layer, west_first, step, patterns, west))
 
     level.notes.update({f"{name} area": value for name, value in parts.items()})
     level.notes.update({
@@ -469,20 +479,24 @@ def top(record, ports, adapter_level, hub_level):
     adapter_w, adapter_h = adapter_level.die
     hub_w, hub_h = hub_level.die
 
-    # The configuration and status wires of adapters 1 to 3 run from the
-    # top's logic at the west end to their groups under the hub, partly along
-    # the channel under the hub and partly along a strip over it, from which
-    # they drop on M7. The strip could take all of them on its horizontal
-    # tracks, less the router's reserve, at the fill of the hub's channels.
+    # Every configuration and status wire to the partitions leaves the top's
+    # logic at the west end, and the only horizontal tracks out of it are
+    # those of the channel under the hub and of the band over it, from which
+    # the adapters' wires drop on M7. The band is sized to take the wires of
+    # all four adapters and of the hub's west edge on its own, less the
+    # router's reserve, at the fill of the hub's channels; a first global route
+    # with a band sized for three adapters alone found 1,941 nets to cross the
+    # west end's edge against 1,251 tracks.
     other = next(slots.count for slots in adapter_level.pins if slots.patterns == ADAPTER_OTHER)
+    hub_west = sum(slots.count for slots in hub_level.pins if slots.edge == "W")
     per_um = (1 / M2_PITCH + 1 / M4_PITCH + 1 / M6_PITCH) * (1 - ROUTER_RESERVE) * CHANNEL_FILL
-    north_strip = snap(3 * other / per_um, ROW, up=True)
+    north_strip = snap((4 * other + hub_west) / per_um, ROW, up=True)
 
     core_x0 = TOP_MARGIN
     core_y0 = TOP_MARGIN
     adapter_y = snap(core_y0 + TOP_STRIP, ROW, up=True)
-    # the hub's west pins are on M4, so its y stays on the M4 grid
-    hub_y = snap(adapter_y + adapter_h + CHANNEL, M4_PITCH)
+    # on the M4 and M6 grids both, for the hub's west pins
+    hub_y = snap(adapter_y + adapter_h + CHANNEL, 3 * M6_PITCH)
     core_y1 = snap(hub_y + hub_h + north_strip, ROW, up=True)
     die_h = round(core_y1 + TOP_MARGIN, 4)
 
@@ -517,10 +531,14 @@ def top(record, ports, adapter_level, hub_level):
     for (west, _, _), (east, _, _) in zip(places, places[1:]):
         level.blockages.append((round(west + adapter_w, 4), adapter_y, east, adapter_top, 0))
 
-    # The top's own logic stays at the west end of its band beside the APB
-    # pins: the column west of the adapters and the band west of the hub.
+    # The top's own logic stays at the west end beside the APB pins, in the
+    # column west of the adapters and the band west of the hub.
+    # A lane along the hub's west edge stays free of them, so that the wires
+    # to the hub's 620 pins there can fan in; packed up to the edge, the
+    # router left 92 faults at the hub's north-west corner.
+    lane = 10 * PLACE_GRID
     level.region = [(core_x0, core_y0, places[0][0], adapter_top),
-                    (core_x0, adapter_top, hub_x, core_y1)]
+                    (core_x0, adapter_top, round(hub_x - lane, 4), core_y1)]
 
     # die pins straight under each adapter's transport pins and over the hub's fabric pins
     for index, place in enumerate(places):

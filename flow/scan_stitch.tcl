@@ -58,9 +58,19 @@ proc drive_scan_output {block name net} {
     $input disconnect
     $input connect $net
   } else {
+    # The port has no buffer of its own: a new one goes beside the last flop,
+    # and the detailed placement after this step gives it its legal place.
     set tie_net $port_net
-    [$block findBTerm $name] disconnect
-    [$block findBTerm $name] connect $net
+    regexp {\[(\d+)\]} $name -> chain
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+      }
+    }
   }
   # remove the tie cell that held the port low
   if {$tie_net ne "NULL"} {

@@ -11,3 +11,5 @@ export PLACE_DENSITY = 0.60
 
 # the credit loop, which must keep a fifth of the period spare
 export WATCHED_REGISTERS = credit_loop u_issue.*
+export SLOW_VIEWS = $(ADDITIONAL_LIBS)
+export FAST_VIEWS = $(ADDITIONAL_LIBS)

@@ -11,3 +11,5 @@ export PDN_M6_PITCH = 10.8
 # A dense target keeps each bus's logic together. The global-route trials
 # overflowed less at 0.78 than at 0.55 to 0.70 or at 0.86.
 export PLACE_DENSITY = 0.78
+export SLOW_VIEWS = $(ADDITIONAL_LIBS)
+export FAST_VIEWS = $(ADDITIONAL_LIBS)

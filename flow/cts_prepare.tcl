@@ -1,0 +1,22 @@
+# tree estimates on M5, where the trunks run
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The SRAMs leave the clock net while the tree is built and join its leaves
+# afterwards. Left on the net, they get a macro tree of their own and are
+# clocked well ahead of the registers that they exchange data with, which
+# costs hold buffers on every SRAM input.
+set block [ord::get_db_block]
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match $::env(TREE_LEAF_MACROS) [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if {[$iterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend ::macro_clock_pins [$inst getName] [[$iterm getNet] getName]
+  $iterm disconnect
+}
+puts "SRAM clock pins held out of the tree: [expr {[llength $::macro_clock_pins] / 2}]"
