@@ -273,7 +273,7 @@ module pta_tb;
   endfunction
 
   function automatic logic [15:0] adapter_id(int port);
-    return {port_bus(port), 8'h00};
+    return {port_bus(port) + 8'h01, 8'h00};
   endfunction
 
   task automatic wait_cycles(int count);
@@ -337,6 +337,16 @@ module pta_tb;
     reg_expect(adapter_register(port, AD_SEQ_ERR_COUNT), 32'hFFFF_FFFF, 0, $sformatf("%s, sequence errors", what));
     reg_expect(adapter_register(port, AD_PATH_ERR_COUNT), 32'hFFFF_FFFF, 0, $sformatf("%s, path errors", what));
   endtask
+
+  // The design's assertions are held off until the clk reset, low from time 0,
+  // has reached every partition (from edge 4). Before that a netlist started
+  // from any register state can trip them.
+  initial begin
+    $assertoff(0, dut);
+    repeat (8)
+      @(posedge clk);
+    $asserton(0, dut);
+  end
 
   // power-up: both resets from time 0, released after their minimum lengths
   task automatic power_up();
@@ -768,6 +778,38 @@ module pta_tb;
     return tlp;
   endfunction
 
+  // Every port's upstream buffer at the hub takes twelve TLPs while fab_up admits nothing:
+  // a posted write, five completions, five reads and a posted write, spaced so that they
+  // arrive in that order. With posted traffic then still withheld, none of the eleven
+  // behind the first write may leave, and all leave in order once it is admitted.
+  task automatic upstream_backlog();
+    int starts_before [3];
+    fabric.set_accept(3'b000);
+    for (int index = 0; index < 12; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        if (index == 0 || index == 11)
+          far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(index), 12'h000}), 1 + index,
+                                           device_id(port), 1));
+        else if (index < 6)
+          far[port].queue_tlp(completion(next_serial(), device_id(port), 16'h0000, 1));
+        else
+          far[port].queue_tlp(memory_read(next_serial(), ROOT_ADDRESS + 64'({32'(index), 12'h000}), 1,
+                                          device_id(port)));
+      end
+      wait_cycles(40);
+    end
+    wait_cycles(200);
+    for (int class_index = 0; class_index < 3; class_index++)
+      starts_before[class_index] = int'(fabric.class_starts[class_index]);
+    fabric.set_accept(3'b110);
+    wait_cycles(300);
+    for (int class_index = 0; class_index < 3; class_index++)
+      if (int'(fabric.class_starts[class_index]) != starts_before[class_index])
+        fail("a TLP left the hub while posted writes ahead of it were withheld on fab_up");
+    fabric.set_accept(3'b111);
+    drain(3000, "upstream backlog");
+  endtask
+
   // run 3: mixed classes both ways with credits released in varied orders
   task automatic test_ordering();
     int starts_before [3];
@@ -793,14 +835,23 @@ module pta_tb;
     drain(3000, "read behind the write in tracker entry 9");
 
     // posted held at fab_up until port 0's writes wait in the adapter: a completion
-    // received after them must not go up first
-    fabric.set_accept(3'b110);
-    for (int index = 0; index < 4; index++)
-      far[0].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(index), 12'h000}), 64, device_id(0), 1));
-    far[0].queue_tlp(completion(next_serial(), device_id(0), 16'h0000, 2));
-    wait_cycles(600);
-    fabric.set_accept(3'b111);
-    drain(3000, "completion behind writes waiting in the adapter");
+    // received after them must not go up first; the completion path is first restarted,
+    // for a different number of cycles each time
+    for (int trial = 0; trial < 3; trial++) begin
+      if (trial > 0) begin
+        reg_write(adapter_register(0, AD_CTRL), 32'h0000_0007);
+        wait_cycles(20 + trial);
+        reg_write(adapter_register(0, AD_CTRL), 32'h0000_000F);
+        far[0].restart_path(2);
+      end
+      fabric.set_accept(3'b110);
+      for (int index = 0; index < 4; index++)
+        far[0].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(index), 12'h000}), 64, device_id(0), 1));
+      far[0].queue_tlp(completion(next_serial(), device_id(0), 16'h0000, 2));
+      wait_cycles(600);
+      fabric.set_accept(3'b111);
+      drain(3000, "completion behind writes waiting in the adapter");
+    end
 
     // a read behind writes that wait for credits leaves after all of them
     far[3].hold_grant[0] = 1;
@@ -910,6 +961,8 @@ module pta_tb;
     wait_cycles(400);
     fabric.set_accept(3'b111);
     wait_cycles(300);
+    drain(12000, "ordering before the upstream backlog");
+    upstream_backlog();
     drain(12000, "ordering");
     for (int port = 0; port < 4; port++)
       expect_clean_adapter(port, "ordering");
@@ -1008,6 +1061,31 @@ module pta_tb;
                      board.arrived_up[3] - arrived_before, overruns));
   endtask
 
+  // every configuration register reads back as written
+  task automatic register_readback();
+    logic [31:0] pattern;
+    for (int port = 0; port < 4; port++) begin
+      reg_expect(adapter_register(port, AD_CTRL), 32'hFFFF_FFFF, 32'h0000_000F, "AD_CTRL");
+      reg_expect(adapter_register(port, AD_CREDIT_P), 32'hFFFF_FFFF, 32'(far[port].space[0]), "AD_CREDIT_P");
+      reg_expect(adapter_register(port, AD_CREDIT_NP), 32'hFFFF_FFFF, 32'(far[port].space[1]), "AD_CREDIT_NP");
+      reg_expect(adapter_register(port, AD_CREDIT_CPL), 32'hFFFF_FFFF, 32'(far[port].space[2]), "AD_CREDIT_CPL");
+      reg_expect(adapter_register(port, AD_COMPLETER_ID), 32'hFFFF_FFFF, 32'(adapter_id(port)), "AD_COMPLETER_ID");
+      reg_expect(hub_port_register(port, HUB_PORT_CTRL), 32'hFFFF_FFFF, 32'd1, "HUB_PORT_CTRL");
+      reg_expect(hub_port_register(port, HUB_MEM_BASE_HI), 32'hFFFF_FFFF, mem_base[port][43:12], "HUB_MEM_BASE_HI");
+      reg_expect(hub_port_register(port, HUB_MEM_LIMIT_HI), 32'hFFFF_FFFF, mem_limit[port][43:12], "HUB_MEM_LIMIT_HI");
+      reg_expect(hub_port_register(port, HUB_MEM_LIMIT_LO), 32'hFFFF_FFFF, {mem_limit[port][11:0], 20'd0},
+                 "HUB_MEM_LIMIT_LO");
+      reg_expect(hub_port_register(port, HUB_BUS), 32'hFFFF_FFFF, {16'd0, bus_subordinate[port], bus_secondary[port]},
+                 "HUB_BUS");
+    end
+    reg_expect(REG_HUB_COMPLETER_ID, 32'hFFFF_FFFF, {16'd0, HUB_ID}, "HUB_COMPLETER_ID");
+    for (int index = 0; index < 3; index++) begin
+      pattern = (index == 0) ? 32'h0000_2AAA : ((index == 1) ? 32'h0000_1555 : 32'h0000_3FFF);
+      reg_write(REG_IRQ_ENABLE, pattern);
+      reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, pattern, "IRQ_ENABLE");
+    end
+  endtask
+
   // run 4: receive errors on port 1 and unmatched tlps downstream
   task automatic test_errors();
     pta_tb_tlp tlp;
@@ -1083,6 +1161,8 @@ module pta_tb;
       if (port != 1)
         expect_clean_adapter(port, "errors, other ports");
 
+    register_readback();
+
     // registers: unlisted and misaligned addresses, read-only writes
     apb_access(0, 16'h0030, 32'd0, value, error);
     if (!error)
@@ -1154,6 +1234,8 @@ module pta_tb;
     int found;
     far[0].space[1] = 16'd0;
     far[2].space[0] = 16'd18;
+    far[2].space[1] = 16'd0;
+    far[2].space[2] = 16'd0;
     far[1].space[0] = 16'd36;
     far[1].grant_threshold = 18;
     far[3].initial_credit[0] = 16'd18;
@@ -1264,6 +1346,42 @@ module pta_tb;
       fail($sformatf("far side 2: %0d credits after the recovery, expected its 18", far[2].tx_limit[0] - far[2].tx_debit[0]));
     for (int port = 0; port < 2; port++)
       expect_clean_adapter(port, "starve");
+    posted_past_waiting();
+  endtask
+
+  // Port 2 has no request or completion credits, and its adapter takes nine TLPs of each
+  // class. The hub's descriptors then hold four reads, a completion, three reads and a
+  // completion, spaced so that they arrive in that order, and a posted write behind them
+  // must still leave at once.
+  task automatic posted_past_waiting();
+    pta_tb_tlp write;
+    int found;
+    far[2].hold_grant[1] = 1;
+    far[2].hold_grant[2] = 1;
+    for (int index = 0; index < 27; index++) begin
+      if (index < 13 || (index > 22 && index < 26))
+        fabric.send(memory_read(next_serial(), port_address(2, 32'(index) << 12), 1));
+      else
+        fabric.send(completion(next_serial(), 16'h0000, device_id(2), 1));
+      wait_cycles(30);
+    end
+    if (fabric.busy() != 0)
+      fail("port 2: fab_dn held before the hub's queues for the port were full");
+    far[2].clear_records();
+    write = memory_write(next_serial(), port_address(2, 32'h0020_0000), 4, 16'h0000, 1);
+    fabric.send(write);
+    wait_cycles(STARVE_BOUND);
+    found = 0;
+    foreach (far[2].arrivals[arrival])
+      if (far[2].arrivals[arrival].words == write.words)
+        found = 1;
+    if (found == 0)
+      fail("port 2: a posted write waited behind reads and completions held for credits");
+    far[2].hold_grant[1] = 0;
+    far[2].hold_grant[2] = 0;
+    far[2].add_credit(1, SPACE_NP);
+    far[2].add_credit(2, SPACE_CPL);
+    drain(4000, "posted write past waiting requests");
   endtask
 
   // run 6: rst_n at its minimum length in two-way sustained traffic
@@ -1520,6 +1638,35 @@ module pta_tb;
     end
   endtask
 
+  // Adapter 0 alone is stopped, and four broadcasts of six beats fill its posted queue at
+  // the hub exactly, descriptors and lines, so fab_dn must go on taking traffic for the
+  // other ports. Disabling the port then flushes the four copies as discards.
+  task automatic stopped_port_broadcasts();
+    stop_gates(5'b11110, 4'b0001);
+    reg_poll(REG_CLOCK_STATUS, 32'h0000_0101, 32'h0000_0100, 20, "adapter 0 stopped alone");
+    stop_checks(5'b00001);
+    port_changing[0] = 1;
+    for (int index = 0; index < 4; index++)
+      fabric.send(message(next_serial(), 3'b011, 8'h50, 32'd0, 32'd0, 44));
+    for (int port = 1; port < 4; port++)
+      fabric.send(memory_write(next_serial(), port_address(port, 32'h0200_0000), 4, 16'h0000, 1));
+    for (int waited = 0; waited < 300 && fabric.busy() != 0; waited++)
+      @(negedge clk);
+    if (fabric.busy() != 0)
+      fail("fab_dn held while four broadcasts fit the posted queue of a stopped port");
+    wait_cycles(50);
+    port_changing[0] = 0;
+    reg_write(hub_port_register(0, HUB_PORT_CTRL), 32'd0);
+    reg_poll(hub_port_register(0, HUB_PORT_STATUS), 32'h1, 32'h1, 20, "hub port 0 flushed");
+    expected_discards = expected_discards + 4;
+    board.drop_optional();
+    reg_write(hub_port_register(0, HUB_PORT_CTRL), 32'd1);
+    stop_checks(5'b00000);
+    stop_gates(5'b11111, 4'b0001);
+    reg_poll(REG_CLOCK_STATUS, 32'h0000_0101, 32'h0000_0001, 20, "adapter 0 running");
+    drain(4000, "stop, broadcasts at a stopped port");
+  endtask
+
   task automatic test_stop();
     logic [31:0] status;
     int group_discards;
@@ -1548,6 +1695,8 @@ module pta_tb;
       wait_cycles(100);
       group_discards = group_discards + board.close_discards();
     end
+
+    stopped_port_broadcasts();
 
     // the hub's gate stays open while any adapter's gate is open
     reg_write(REG_CLOCK_EN, 32'h0000_000F);
@@ -1855,6 +2004,9 @@ module pta_tb;
     end
   endtask
 
+  // Beyond what the adapter can hold, a few posted writes, completions and two-beat
+  // compare-and-swap requests stay queued at the hub, so the flush finds all three
+  // classes there and ten or more request beats.
   task automatic queue_for_port1(int count);
     for (int index = 0; index < count; index++) begin
       fabric.send(memory_write(next_serial(), port_address(1, 32'(index) << 12), 64, 16'h0000, 1));
@@ -1864,22 +2016,57 @@ module pta_tb;
         if (port != 1)
           fabric.send(downstream_tlp(port, random_range(0, 2)));
     end
+    for (int index = 0; index < 9; index++) begin
+      if (index < 5) begin
+        fabric.send(memory_write(next_serial(), port_address(1, 32'(index + 64) << 12), 1, 16'h0000, 1));
+        fabric.send(completion(next_serial(), 16'h0000, device_id(1), 1));
+      end
+      fabric.send(compare_and_swap(next_serial(), port_address(1, 32'(index + 64) << 12), 8));
+    end
   endtask
 
-  task automatic bring_up_port1();
-    quiet_check[1] = 0;
-    far[1].space[0] = 16'(SPACE_P);
-    far[1].space[1] = 16'(SPACE_NP);
-    far[1].space[2] = 16'(SPACE_CPL);
+  task automatic bring_up_port(int port);
+    quiet_check[port] = 0;
+    far[port].space[0] = 16'(SPACE_P);
+    far[port].space[1] = 16'(SPACE_NP);
+    far[port].space[2] = 16'(SPACE_CPL);
     for (int path = 0; path < 3; path++)
-      far[1].hold_grant[path] = 0;
-    configure_adapter(1);
-    reg_write(hub_port_register(1, HUB_PORT_CTRL), 32'd1);
+      far[port].hold_grant[path] = 0;
+    configure_adapter(port);
+    reg_write(hub_port_register(port, HUB_PORT_CTRL), 32'd1);
     for (int index = 0; index < 6; index++) begin
-      fabric.send(downstream_tlp(1, index % 5));
-      far[1].queue_tlp(upstream_tlp(1, index % 3));
+      fabric.send(downstream_tlp(port, index % 5));
+      far[port].queue_tlp(upstream_tlp(port, index % 3));
     end
     drain(4000, "flush, new device");
+  endtask
+
+  // Port 0's far side holds its grants, so reads beyond the adapter's credits wait in its
+  // tracker, and the adapter answers them UR with its own completer ID when disabled.
+  task automatic flush_waiting_reads(int port);
+    int adapter_urs;
+    far[port].link_up = 0;
+    for (int path = 0; path < 3; path++)
+      far[port].hold_grant[path] = 1;
+    for (int index = 0; index < SPACE_NP / 2 + 4; index++)
+      fabric.send(memory_read(next_serial(), port_address(port, 32'(index) << 12), 1));
+    wait_cycles(600);
+    owe_or_refuse(port);
+    adapter_urs = board.arrived_up[STREAM_ADAPTER_UR + port];
+    port_changing[port] = 1;
+    reg_write(hub_port_register(port, HUB_PORT_CTRL), 32'd0);
+    reg_write(adapter_register(port, AD_CTRL), 32'd0);
+    port_changing[port] = 0;
+    reg_poll(adapter_register(port, AD_STATUS), 32'h1, 32'h1, 40, "adapter flushed with reads waiting");
+    wait_cycles(300);
+    if (board.arrived_up[STREAM_ADAPTER_UR + port] == adapter_urs)
+      fail($sformatf("adapter %0d answered none of the reads waiting in its tracker", port));
+    reg_expect(adapter_register(port, AD_FLUSH_UR_COUNT), 32'hFFFF_FFFF,
+               32'(board.arrived_up[STREAM_ADAPTER_UR + port] - adapter_urs), "reads answered UR by the adapter");
+    void'(board.close_discards());
+    board.drop_optional();
+    bring_up_port(port);
+    expect_clean_adapter(port, "flush, reads waiting");
   endtask
 
   task automatic test_flush();
@@ -1934,12 +2121,13 @@ module pta_tb;
                        expected_discards - discards_before + group_discards));
       board.drop_optional();
       reg_expect(adapter_register(1, AD_STATUS), 32'h1, (round == 0) ? 32'h1 : 32'h0, "adapter 1 after its flush");
-      bring_up_port1();
+      bring_up_port(1);
       expect_clean_adapter(1, "flush, new device");
     end
     for (int port = 0; port < 4; port++)
       if (port != 1)
         expect_clean_adapter(port, "flush, other ports");
+    flush_waiting_reads(0);
   endtask
 
   // sequencer

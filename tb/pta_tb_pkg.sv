@@ -346,6 +346,19 @@ package pta_tb_pkg;
     return tlp;
   endfunction
 
+  // compare and swap, 4-dword header; eight operand dwords make it two beats long
+  function automatic pta_tb_tlp compare_and_swap(int serial, logic [63:0] address, int length,
+                                                  logic [15:0] requester = 16'h0000);
+    pta_tb_tlp tlp;
+    tlp = new(serial);
+    tlp.words.push_back(header_dw0(3'b011, 5'b01110, 3'd0, 2'b00, length));
+    tlp.words.push_back({requester, 8'(serial), 8'h00});
+    tlp.words.push_back(address[63:32]);
+    tlp.words.push_back({address[31:3], 3'b000});
+    add_payload(tlp, length);
+    return tlp;
+  endfunction
+
   function automatic pta_tb_tlp io_request(int serial, logic [31:0] address, bit write,
                                             logic [15:0] requester = 16'h0000);
     pta_tb_tlp tlp;
@@ -676,13 +689,20 @@ package pta_tb_pkg;
         end
     endfunction
 
+    // the hub's UR completions for flushed requests and those for unmatched requests
+    // may come in either order
+    function bit order_free(pta_tb_entry later, pta_tb_entry older);
+      return later.stream == STREAM_HUB_UR && (later.group > 0) != (older.group > 0);
+    endfunction
+
     function void check_order(int list, int found, string where);
       pta_tb_entry arrived;
       pta_tb_entry older;
       arrived = lists[list].get(found);
       for (int index = 0; index < found; index++) begin
         older = lists[list].get(index);
-        if (older.stream == arrived.stream && !may_pass(arrived.tlp, older.tlp, list < 4)) begin
+        if (older.stream == arrived.stream && !may_pass(arrived.tlp, older.tlp, list < 4) &&
+            !order_free(arrived, older)) begin
           if (older.optional)
             older.overtaken = 1;
           else
