@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/equiv.mk
+include eco/final.mk
 include model/model.mk
 
 SIGNOFF ?= signoff

@@ -1,0 +1,41 @@
+# Final revision: the relaxed-ordering and ID-based-ordering pass rules, kept as
+# a patch on the frozen base and applied to a copy of the sources. Included by
+# the top Makefile from the project root.
+
+FINAL_DIR ?= build/final
+FINAL_PATCH := eco/final.patch
+FINAL_SOURCES := rtl tb designs model tests doc
+
+# The copy is remade only when the patch or a source file changes in content.
+# The stamp holds a checksum of both and is written last, so a failed patch
+# leaves no stamp behind.
+final_checksum = { sha256sum $(FINAL_PATCH); \
+  find $(FINAL_SOURCES) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' -print0 | sort -z | xargs -0 sha256sum; } \
+  | sha256sum | cut -d ' ' -f 1
+
+final-rtl:
+	@sum=$$($(final_checksum)); \
+	if [ -f $(FINAL_DIR)/.checksum ] && [ "$$(cat $(FINAL_DIR)/.checksum)" = "$$sum" ]; then \
+	  echo "$(FINAL_DIR) is up to date"; \
+	  exit 0; \
+	fi; \
+	rm -rf $(FINAL_DIR); \
+	mkdir -p $(FINAL_DIR); \
+	cp -R $(FINAL_SOURCES) $(FINAL_DIR)/; \
+	find $(FINAL_DIR) -name __pycache__ -prune -exec rm -rf {} +; \
+	if ! patch -p1 -d $(FINAL_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(FINAL_PATCH); then \
+	  echo "$(FINAL_PATCH) does not apply cleanly"; \
+	  rm -rf $(FINAL_DIR); \
+	  exit 1; \
+	fi; \
+	sed -i -E 's#"(rtl|tb|tests|doc|model)/#"$(FINAL_DIR)/\1/#g' $(FINAL_DIR)/designs/*.json; \
+	echo "$$sum" > $(FINAL_DIR)/.checksum; \
+	echo "$(FINAL_DIR): final revision"
+
+# the design descriptions name the copy's files from the project root
+final_top_rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FINAL_DIR)/designs/pta_top.json"))["files"]))')
+
+final-lint: final-rtl
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module pta_top $(final_top_rtl) $(SIM_MODELS)
+
+.PHONY: final-rtl final-lint

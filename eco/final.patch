@@ -1,0 +1,741 @@
+--- a/designs/pta_adapter.json
++++ b/designs/pta_adapter.json
+@@ -82,18 +82,18 @@
+     ],
+     "seconds": 40,
+     "plusargs": [
+-      "+test=workload",
+-      "+test=latency",
+-      "+test=ordering",
+-      "+test=errors",
+-      "+test=starve",
+-      "+test=reset_traffic",
+-      "+test=reset_apb",
+-      "+test=stop",
+-      "+test=dllp",
+-      "+test=broadcast",
+-      "+test=ready_drops",
+-      "+test=flush"
++      "+test=workload +rev=final",
++      "+test=latency +rev=final",
++      "+test=ordering +rev=final",
++      "+test=errors +rev=final",
++      "+test=starve +rev=final",
++      "+test=reset_traffic +rev=final",
++      "+test=reset_apb +rev=final",
++      "+test=stop +rev=final",
++      "+test=dllp +rev=final",
++      "+test=broadcast +rev=final",
++      "+test=ready_drops +rev=final",
++      "+test=flush +rev=final"
+     ],
+     "timescale": "1ns/1ps",
+     "instance": "dut.u_adapter0"
+--- a/designs/pta_hub.json
++++ b/designs/pta_hub.json
+@@ -82,18 +82,18 @@
+     ],
+     "seconds": 40,
+     "plusargs": [
+-      "+test=workload",
+-      "+test=latency",
+-      "+test=ordering",
+-      "+test=errors",
+-      "+test=starve",
+-      "+test=reset_traffic",
+-      "+test=reset_apb",
+-      "+test=stop",
+-      "+test=dllp",
+-      "+test=broadcast",
+-      "+test=ready_drops",
+-      "+test=flush"
++      "+test=workload +rev=final",
++      "+test=latency +rev=final",
++      "+test=ordering +rev=final",
++      "+test=errors +rev=final",
++      "+test=starve +rev=final",
++      "+test=reset_traffic +rev=final",
++      "+test=reset_apb +rev=final",
++      "+test=stop +rev=final",
++      "+test=dllp +rev=final",
++      "+test=broadcast +rev=final",
++      "+test=ready_drops +rev=final",
++      "+test=flush +rev=final"
+     ],
+     "timescale": "1ns/1ps",
+     "instance": "dut.u_hub"
+--- a/designs/pta_top.json
++++ b/designs/pta_top.json
+@@ -81,18 +81,18 @@
+     ],
+     "seconds": 40,
+     "plusargs": [
+-      "+test=workload",
+-      "+test=latency",
+-      "+test=ordering",
+-      "+test=errors",
+-      "+test=starve",
+-      "+test=reset_traffic",
+-      "+test=reset_apb",
+-      "+test=stop",
+-      "+test=dllp",
+-      "+test=broadcast",
+-      "+test=ready_drops",
+-      "+test=flush"
++      "+test=workload +rev=final",
++      "+test=latency +rev=final",
++      "+test=ordering +rev=final",
++      "+test=errors +rev=final",
++      "+test=starve +rev=final",
++      "+test=reset_traffic +rev=final",
++      "+test=reset_apb +rev=final",
++      "+test=stop +rev=final",
++      "+test=dllp +rev=final",
++      "+test=broadcast +rev=final",
++      "+test=ready_drops +rev=final",
++      "+test=flush +rev=final"
+     ],
+     "timescale": "1ns/1ps"
+   },
+--- a/doc/design_review.rst
++++ b/doc/design_review.rst
+@@ -165,8 +165,7 @@
+      - Murphi ``issue_base`` and ``issue_rtl``, with the variants
+        ``MASK_NOT_SET`` and ``NO_MASK_BYPASS``, which fail; Murphi
+        ``issue_final``, with the variant ``IDO_IGNORES_ID``, which fails;
+-       ``ordering`` on the base revision; ``ordering`` on the final revision
+-       (to come)
++       ``ordering``, ``relaxed`` and ``id_based`` on both revisions
+ 
+ Second review
+ -------------
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -382,18 +382,22 @@
+ 
+ Final revision exceptions (adapter transmit only):
+ 
+-- A posted request with RO set may pass an older posted request. A posted
+-  request with IDO set may pass an older posted request whose Requester ID
+-  differs from its own.
+ - A non-posted request with IDO set may pass an older posted request whose
+   Requester ID differs from its own. RO does not let a non-posted request pass.
+ - A completion with RO set may pass an older posted request. A completion with
+   IDO set may pass an older posted request whose Requester ID differs from the
+   completion's Completer ID.
+ 
+-Posted TLPs can then leave the adapter out of order. Completions keep their order
+-among themselves, so completions with the same transaction ID never pass each
+-other.
++The PCIe rules also let a posted request with RO set, or with IDO set and
++another Requester ID, pass an older posted request. The adapter does not take
++that freedom, and posted TLPs leave it in arrival order in both revisions.
++
++A TLP passes only the posted TLPs that are older than it in the adapter's
++tracker. A posted TLP that is still in the hub's downstream queue holds every
++later non-posted request and completion of the port there, as the table
++requires. Non-posted requests and completions keep their order within their
++class, so a TLP that may pass waits behind an older one of its class that may
++not, and completions with the same transaction ID never pass each other.
+ 
+ Choice among eligible classes
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+--- a/doc/models.rst
++++ b/doc/models.rst
+@@ -109,7 +109,8 @@
+ queue to hold fewer than two entries, and intake writes only into a queue that
+ has room, both judged from the flops. A new entry's mask holds the posted slots
+ that are valid and not picked in the same cycle, less those the revision's rules
+-let it pass.
++let it pass. A posted entry's mask holds every such slot in both revisions,
++because the adapter keeps posted TLPs in order.
+ 
+ Beside the design state the model keeps, for every entry, the set of posted
+ entries that were older and still held when it entered. At every pick it checks
+@@ -163,19 +164,40 @@
+ ======================================================  =========================
+ no pick passes an older posted TLP unless the rules     error at every pick
+ allow it (base: never)
++no posted pick passes an older posted TLP               error at every pick
+ no pick beyond its path's credits                       error at every pick
+ credits conserved (counter + outstanding = initial)     invariant
+ the marked descriptor is held exactly once until taken  invariant
+ every held descriptor can issue once intake stops       invariant
+ ======================================================  =========================
+ 
+-In the final configuration a posted TLP may pass an older posted TLP when it has
+-relaxed ordering set, or ID-based ordering set and a different requester ID. A
+-non-posted request may pass one only with ID-based ordering set and a different
+-requester ID. A completion may pass one with relaxed ordering set, or with
+-ID-based ordering set and a completer ID different from the posted TLP's
+-requester ID (PCI Express Base Specification, section 2.4.1, Transaction
+-Ordering Rules).
++The ordering check allows what the PCI Express rules allow (PCI Express Base
++Specification, section 2.4.1, Transaction Ordering Rules). In the final
++configuration a non-posted request may pass an older posted TLP only with
++ID-based ordering set and a different requester ID, and a completion with
++relaxed ordering set, or with ID-based ordering set and a completer ID different
++from the posted TLP's requester ID. The rules would also let a posted TLP with
++relaxed ordering, or with ID-based ordering and another requester ID, pass an
++older one. The design does not, and the second check holds it to that.
++
++Two runs by hand go beyond ``make model``, because each takes longer than its
++five minutes. Both use the final settings with the RTL's pipelining
++(``CANDIDATE_STAGE=1 CLEAR_DELAY=1``), the form in which the final revision is
++built:
++
++=====================================  ==========  ====  ======================
++settings added to the final ones       states      s     result
++=====================================  ==========  ====  ======================
++RTL pipelining                         4,157,814   508   pass
++RTL pipelining, ``POSTED_PASSES=1``    4,050,640   948   pass, no posted pick
++                                                         ahead of an older one
++=====================================  ==========  ====  ======================
++
++``POSTED_PASSES=1`` masks posted entries by the pass rules instead of by age,
++with the oldest released posted entry as the candidate. The second run shows
++that this never lets a posted TLP leave ahead of an older one, which is one
++reason the design keeps posted TLPs in a FIFO. Each run is repeated with
++``model/murphi/run.sh issue`` and the settings above.
+ 
+ Running the models
+ ------------------
+@@ -358,9 +380,10 @@
+ #. The credit check reads the counters' flops, and a pick's debit is written at
+    the edge of the pick. Where candidates are registered a cycle ahead, a class
+    picked in one cycle has no candidate in the next.
+-#. In the final revision each posted entry has a mask of the posted entries it
+-   waits for, and the posted candidate is the oldest posted entry with an empty
+-   mask, which needs an age order among posted slots.
++#. Posted entries keep their order in both revisions. Each posted entry's mask
++   holds every older posted entry, so the posted candidate, the oldest posted
++   entry with an empty mask, is always the oldest posted entry, which the RTL's
++   posted FIFO gives without an age order.
+ 
+ Differences from the Interface specification
+ --------------------------------------------
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -144,9 +144,8 @@
+ each (planned 16, accepted 8 to 20, 12 as built), in flops. In the base revision
+ a descriptor holds the TLP's size in DWs and its slot, and each NP and Cpl
+ descriptor also holds a mask of the older posted entries that it must wait for.
+-The final revision adds the RO and IDO bits and the Requester ID (the Completer
+-ID for a completion). The mask is set at entry from the posted entries then in
+-the tracker. Each bit clears one cycle after that posted TLP issues, which keeps
++The final revision adds the Requester ID of each P entry. The mask is set at
++entry from the posted entries then in the tracker. Each bit clears one cycle after that posted TLP issues, which keeps
+ the mask fan-out out of the pick, and an entry written in that cycle leaves the
+ bit out. A count per class tracks how many of its entries are complete in their
+ slots, and only a complete head is a candidate.
+@@ -194,8 +193,9 @@
+ The two-entry issue queue lets the next pick be made while the segmenter sends
+ the current TLP, so TLPs of different classes follow each other without a
+ bubble. The credit loop must close at placed timing with at least 20% of the
+-period to spare (178 ps at SS), because the final revision adds the
+-relaxed-ordering and ID-based-ordering terms to it.
++period to spare (178 ps at SS). That margin was kept for relaxed-ordering and
++ID-based-ordering terms, but the final revision applies its rules when a
++descriptor enters the tracker, so the loop is the same in both revisions.
+ 
+ Segmenter
+ ~~~~~~~~~
+@@ -1005,36 +1005,53 @@
+ --------------
+ 
+ The final RTL drop adds the relaxed-ordering and ID-based-ordering pass rules
+-of the PCIe specification to the tracker and the eligibility logic. As they apply
+-here:
++of the PCIe specification to the tracker and the eligibility logic. The adapter
++uses them only to let a non-posted request or a completion pass older posted
++TLPs:
+ 
+ ====== ========================================================================
+-later  may pass an older posted request when
++later  may pass an older posted request in the adapter when
+ ====== ========================================================================
+-P      it has RO set; or it has IDO set and the two Requester IDs differ
++P      never (the adapter keeps posted TLPs in order)
+ NP     it has IDO set and the two Requester IDs differ (RO gives nothing)
+ Cpl    it has RO set; or it has IDO set and its Completer ID differs from the
+        posted request's Requester ID
+ ====== ========================================================================
+ 
+-The descriptors gain the TLP's RO and IDO bits and its Requester ID (the
+-Completer ID for a completion), which the base RTL does not keep. For NP and Cpl
+-the rules enter only at a descriptor's entry: its mask holds the older posted
+-entries that it may not pass, rather than all of them. Posted TLPs
+-may pass each other as well, so in the final revision every P entry also carries
+-a mask of older P entries, set by the same rules, and the P candidate becomes the
+-oldest P entry with an empty mask. The base RTL keeps its P entries in a FIFO
+-with no mask, so the drop also turns the P queue into an array with a free list
+-and removal from the middle. Each entry's "mask empty" bit is kept in a flop, so
+-the candidate stage gains an age-ordered choice over the P entries and the pick
+-stage gains nothing. NP and Cpl keep their order within their class, so
+-completions with the same transaction ID never pass each other. The hub is
+-unchanged.
+-
+-The drop comes as a patch in ``eco/``, applied by make to a copy of the RTL. The
+-adapter is then implemented again from the base revision's floorplan (outline,
+-pins, SRAM places and power grid unchanged), about 8% larger, and the top reuses
+-its base floorplan and partition places. Each level's sign-off configuration
++The rules enter only at a descriptor's entry. Intake passes the entering TLP's
++RO and IDO bits and DW 1 [31:16] (the Requester ID of a request, the Completer ID
++of a completion) to the tracker with the descriptor, and the tracker keeps that
++ID for every P entry. An NP or Cpl entry's mask then holds the older posted
++entries that it may not pass, rather than all of them, and the head is released
++when its mask is empty, as in the base revision. The candidate stage, the pick
++and the credit update are unchanged, and so are the names of the credit loop's
++registers. The new logic is twelve 16-bit ID registers and, at entry, twelve ID
++comparisons into the mask bits, all fed from intake's input register.
++
++The PCIe rules also let a posted request with RO, or with IDO and another
++Requester ID, pass an older posted request. The adapter keeps posted TLPs in
++order instead, for these reasons:
++
++- All posted TLPs go on one path against one credit counter, and intake
++  completes them in arrival order. The oldest P entry is therefore the first
++  that could issue, except when its cost does not fit the available credits.
++- Letting a smaller write pass there would need a credit check per entry and an
++  age-ordered choice among twelve entries in the candidate stage, and a steady
++  stream of small writes could then hold a full-size write back without limit.
++- A mask of older P entries alone, with the oldest released P entry as the
++  candidate, would change nothing: the oldest P entry always has an empty mask.
++
++The P queue therefore stays a FIFO, and the posted-write throughput and the
++latency from a grant are those of the base revision. NP and Cpl keep their order
++within their class, so completions with the same transaction ID never pass each
++other, and a released head can still wait behind an older one of its class that
++is not. The hub is unchanged and applies the base rules, so a TLP passes only
++posted TLPs that have already reached the adapter.
++
++The drop comes as a patch in ``eco/``, which ``make final-rtl`` applies to a copy
++of the sources in ``build/final``. The adapter is then implemented again from
++the base revision's floorplan (outline, pins, SRAM places and power grid
++unchanged), and the top reuses its base floorplan and partition places. Each level's sign-off configuration
+ takes the revision as a variable (``rev = base`` or ``final``), so both revisions
+ meet the same limits. A script compares the final revision's outline, pins,
+ partition places and SRAM places with the base. Before the base outline is
+@@ -1064,7 +1081,18 @@
+                a lone TLP that ends in half 0 leaves without waiting
+ ordering       mixed P, NP and Cpl with credits and ready withheld per class at
+                each hop; checks the passing rules, round-robin and the hub's
+-               send order and merge, with ``fab_up_accept`` per class
++               send order and merge, with ``fab_up_accept`` per class; ends
++               with one pass of ``relaxed`` and of ``id_based``
++relaxed        posted writes held for credits on ports 0 and 3; a completion
++               with RO must pass them in the final revision and wait in the
++               base; a read with RO, a completion without RO and a posted write
++               with RO must wait in both
++id_based       posted writes of two requesters held for credits on ports 1 and
++               2; a read and a completion with IDO and a third ID must pass
++               them in the final revision and wait in the base; a read with IDO
++               of a held write's requester, a completion with IDO of a held
++               write's requester as its completer, and a posted write with IDO
++               must wait in both
+ errors         LCRC, length, sequence and path errors, misframed sop markers,
+                padding, lost packets and lost grants; counters, interrupts, debit
+                reports and credit recovery
+@@ -1091,6 +1119,12 @@
+                ports unaffected, enable ignored until the flush ends
+ ============== ==================================================================
+ 
++The final revision's design descriptions add ``+rev=final`` to every run. The
++testbench then checks arrival order against the final rules, and ``relaxed`` and
++``id_based`` expect the passing TLPs to pass. Without it they expect strict
++order, as the base revision gives. Because the sign-off bench takes at most
++twelve runs, ``relaxed`` and ``id_based`` reach it through ``ordering``.
++
+ Assertions in the RTL:
+ 
+ ======================== ==========================================================
+--- a/model/murphi/issue.m
++++ b/model/murphi/issue.m
+@@ -25,6 +25,10 @@
+   IDO_IGNORES_ID : 0;
+   CANDIDATE_KEPT : 0;
+ 
++  -- posted entries masked by the pass rules instead of by age; 0 in the design,
++  -- which keeps posted TLPs in order
++  POSTED_PASSES : 0;
++
+   P : 0;
+   NP : 1;
+   CPL : 2;
+@@ -100,9 +104,11 @@
+   return ro | (ido & id != posted_id);
+ end;
+ 
+--- the design's rule when it sets a mask bit at entry
++-- the design's rule when it sets a mask bit at entry: posted entries keep their
++-- order, so a posted entry waits for every older one in both revisions
+ function design_may_pass(c : class_t; ro : boolean; ido : boolean; id : id_t; posted_id : id_t) : boolean;
+ begin
++  if c = P & POSTED_PASSES = 0 then return false; end;
+   if FINAL = 1 & IDO_IGNORES_ID = 1 & c = CPL then return ro | ido; end;
+   return may_pass(c, ro, ido, id, posted_id);
+ end;
+@@ -255,6 +261,9 @@
+       if picked.older[s] & !may_pass(pick, picked.ro, picked.ido, picked.id, x.p_entry[s].id) then
+         error "TLP issued ahead of an older posted TLP it may not pass";
+       end;
++      if pick = P & picked.older[s] then
++        error "posted TLP issued ahead of an older posted TLP";
++      end;
+     end;
+     if picked.cost + previous_debit[pick] > x.available[pick] then
+       error "TLP issued beyond its path credits";
+--- a/model/ordering.py
++++ b/model/ordering.py
+@@ -43,10 +43,11 @@
+ 
+ 
+ # what the subsystem lets pass where classes meet: each class in order, the final
+-# revision's exceptions in the adapter's tracker only (the hub passes final=False)
++# revision's exceptions in the adapter's tracker only (the hub passes final=False);
++# posted TLPs keep their order in both revisions
+ def subsystem_may_pass(later: Descriptor, earlier: Descriptor, final: bool) -> bool:
+     if earlier.traffic == tlp.CLASS_P:
+-        return final and pcie_may_pass(later, earlier)
++        return final and later.traffic != tlp.CLASS_P and pcie_may_pass(later, earlier)
+     return later.traffic != earlier.traffic
+ 
+ 
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -434,6 +434,16 @@
+         self.assertFalse(ordering.subsystem_may_pass(other, posted, final=False))
+         self.assertTrue(ordering.subsystem_may_pass(other, posted, final=True))
+ 
++    def test_posted_keeps_order_in_the_adapter(self):
++        posted = self.descriptor(tlp.CLASS_P, ident=1)
++        relaxed = self.descriptor(tlp.CLASS_P, relaxed=True, id_based=True, ident=2)
++        self.assertTrue(ordering.pcie_may_pass(relaxed, posted))
++        self.assertFalse(ordering.subsystem_may_pass(relaxed, posted, final=True))
++        self.assertTrue(ordering.subsystem_may_pass(self.descriptor(tlp.CLASS_CPL, relaxed=True), posted,
++                                                    final=True))
++        self.assertFalse(ordering.subsystem_may_pass(self.descriptor(tlp.CLASS_NP, relaxed=True, ident=2),
++                                                     posted, final=True))
++
+     def test_completion_ordering_id_is_completer(self):
+         answer = tlp.completion(0x0005, 0x0100, 3, [0], 4, 0, attr=0b100)
+         self.assertEqual(ordering.Descriptor.from_tlp(answer).ordering_id, 0x0005)
+--- a/rtl/adapter/pta_adapter.sv
++++ b/rtl/adapter/pta_adapter.sv
+@@ -117,6 +117,9 @@
+   logic [1:0]  entry_class;
+   logic [6:0]  entry_dwords;
+   logic [4:0]  entry_slot;
++  logic        entry_relaxed;
++  logic        entry_id_based;
++  logic [15:0] entry_id;
+   logic        complete_valid;
+   logic [1:0]  complete_class;
+ 
+@@ -210,6 +213,9 @@
+     .entry_class      (entry_class),
+     .entry_dwords     (entry_dwords),
+     .entry_slot       (entry_slot),
++    .entry_relaxed    (entry_relaxed),
++    .entry_id_based   (entry_id_based),
++    .entry_id         (entry_id),
+     .beat_valid       (beat_valid),
+     .beat_word_valid  (beat_word_valid),
+     .beat_row         (beat_row),
+@@ -288,6 +294,9 @@
+     .entry_class     (entry_class),
+     .entry_dwords    (entry_dwords),
+     .entry_slot      (entry_slot),
++    .entry_relaxed   (entry_relaxed),
++    .entry_id_based  (entry_id_based),
++    .entry_id        (entry_id),
+     .complete_valid  (complete_valid),
+     .complete_class  (complete_class),
+     .issue_valid     (pick_valid || np_pop),
+--- a/rtl/adapter/pta_tx_intake.sv
++++ b/rtl/adapter/pta_tx_intake.sv
+@@ -26,6 +26,9 @@
+   output logic [1:0]                 entry_class,
+   output logic [6:0]                 entry_dwords,
+   output logic [4:0]                 entry_slot,
++  output logic                       entry_relaxed,
++  output logic                       entry_id_based,
++  output logic [15:0]                entry_id,
+ 
+   output logic                       beat_valid,
+   output logic [3:0]                 beat_word_valid,
+@@ -160,6 +163,9 @@
+   assign entry_class     = decoded_class;
+   assign entry_dwords    = decoded_dwords;
+   assign entry_slot      = alloc_slot;
++  assign entry_relaxed   = tlp_relaxed(header_dw0);
++  assign entry_id_based  = tlp_id_based(header_dw0);
++  assign entry_id        = tlp_ordering_id(in_data_q[63:32]);
+   assign slot_alloc      = first_beat;
+ 
+   // progress list
+--- a/rtl/adapter/pta_tx_tracker.sv
++++ b/rtl/adapter/pta_tx_tracker.sv
+@@ -11,6 +11,9 @@
+   input  logic [1:0]               entry_class,
+   input  logic [6:0]               entry_dwords,
+   input  logic [4:0]               entry_slot,
++  input  logic                     entry_relaxed,
++  input  logic                     entry_id_based,
++  input  logic [15:0]              entry_id,
+ 
+   input  logic                     complete_valid,
+   input  logic [1:0]               complete_class,
+@@ -43,6 +46,7 @@
+   // older posted entries that a non-posted request or completion waits for
+   logic [DEPTH-1:0] wait_mask_q [1:2][DEPTH];
+   logic [DEPTH-1:0] posted_valid_q;
++  logic [15:0]      posted_id_q [DEPTH];
+ 
+   logic [INDEX_WIDTH-1:0] head_q        [3];
+   logic [INDEX_WIDTH-1:0] tail_q        [3];
+@@ -91,13 +95,28 @@
+         slot_q[class_index][tail_q[class_index]]   <= entry_slot;
+       end
+     end
++    if (enter[CLASS_P]) begin
++      posted_id_q[tail_q[CLASS_P]] <= entry_id;
++    end
++  end
++
++  // posted entries that the entering TLP may pass: a completion with relaxed
++  // ordering passes all of them, and a non-posted request or completion with
++  // ID-based ordering passes those of another requester
++  logic [DEPTH-1:0] passable;
++
++  always_comb begin
++    for (int entry = 0; entry < DEPTH; entry++) begin
++      passable[entry] = (entry_relaxed && entry_class == 2'(CLASS_CPL))
++                     || (entry_id_based && posted_id_q[entry] != entry_id);
++    end
+   end
+ 
+   always_ff @(posedge clk) begin
+     for (int class_index = 1; class_index < 3; class_index++) begin
+       for (int entry = 0; entry < DEPTH; entry++) begin
+         if (enter[class_index] && tail_q[class_index] == INDEX_WIDTH'(entry)) begin
+-          wait_mask_q[class_index][entry] <= posted_valid_q & ~posted_clear_q;
++          wait_mask_q[class_index][entry] <= posted_valid_q & ~posted_clear_q & ~passable;
+         end else begin
+           wait_mask_q[class_index][entry] <= wait_mask_q[class_index][entry] & ~posted_clear_q;
+         end
+--- a/rtl/common/pta_pkg.sv
++++ b/rtl/common/pta_pkg.sv
+@@ -47,6 +47,19 @@
+     return dw0[29];
+   endfunction
+ 
++  function automatic logic tlp_relaxed(input logic [31:0] dw0);
++    return dw0[13];
++  endfunction
++
++  function automatic logic tlp_id_based(input logic [31:0] dw0);
++    return dw0[18];
++  endfunction
++
++  // Requester ID of a request, Completer ID of a completion
++  function automatic logic [15:0] tlp_ordering_id(input logic [31:0] dw1);
++    return dw1[31:16];
++  endfunction
++
+   // class of a TLP from Fmt and Type
+   function automatic logic [1:0] tlp_class(input logic [31:0] dw0);
+     logic [4:0] kind;
+--- a/tb/pta_tb.sv
++++ b/tb/pta_tb.sv
+@@ -964,10 +964,181 @@
+     drain(12000, "ordering before the upstream backlog");
+     upstream_backlog();
+     drain(12000, "ordering");
++
++    // relaxed and ID-based ordering, once every credit has come back
++    wait_cycles(600);
++    relaxed_phase(0);
++    id_based_phase(1);
+     for (int port = 0; port < 4; port++)
+       expect_clean_adapter(port, "ordering");
+   endtask
+ 
++  // relaxed ordering and ID-based ordering at the adapter's tracker: posted writes are
++  // held for credits, and each TLP sent behind them must either pass them or wait, as
++  // the revision under test decides; the base revision lets none of them pass
++  localparam int HOLD_CYCLES = 400;
++  localparam logic [15:0] FIRST_ID = 16'h0100;
++  localparam logic [15:0] SECOND_ID = 16'h0200;
++  localparam logic [15:0] OTHER_ID = 16'h0300;
++
++  function automatic bit has_arrived(int port, pta_tb_tlp tlp);
++    foreach (far[port].arrivals[index])
++      if (far[port].arrivals[index].words == tlp.words)
++        return 1;
++    return 0;
++  endfunction
++
++  function automatic int arrival_index(int port, pta_tb_tlp tlp);
++    foreach (far[port].arrivals[index])
++      if (far[port].arrivals[index].words == tlp.words)
++        return index;
++    return -1;
++  endfunction
++
++  function automatic pta_tb_tlp with_ordering(pta_tb_tlp tlp, bit relaxed, bit id_based);
++    tlp.words[0][13] = relaxed;
++    tlp.words[0][18] = id_based;
++    return tlp;
++  endfunction
++
++  // eight full-size writes and the two given behind them, with the port's posted
++  // grants held, so that at least the two given wait in the tracker
++  task automatic hold_posted(int port, pta_tb_tlp first, pta_tb_tlp second);
++    int seen;
++    int settled;
++    far[port].clear_records();
++    far[port].hold_grant[CLASS_P] = 1;
++    for (int index = 0; index < 8; index++)
++      fabric.send(memory_write(next_serial(), port_address(port, 32'h0020_0000 + (32'(index) << 12)), 64,
++                               16'h0000, 1));
++    fabric.send(first);
++    fabric.send(second);
++    seen = 0;
++    settled = 0;
++    while (settled < 300) begin
++      wait_cycles(1);
++      if (far[port].arrivals.size() != seen) begin
++        seen = far[port].arrivals.size();
++        settled = 0;
++      end else begin
++        settled++;
++      end
++    end
++    if (has_arrived(port, first) || has_arrived(port, second))
++      fail($sformatf("port %0d: a posted write left while posted grants were held", port));
++  endtask
++
++  task automatic expect_passing(int port, pta_tb_tlp tlp, bit passes, string what);
++    for (int waited = 0; waited < HOLD_CYCLES && !has_arrived(port, tlp); waited++)
++      wait_cycles(1);
++    if (passes && !has_arrived(port, tlp))
++      fail($sformatf("port %0d: %s did not pass the posted writes held for credits", port, what));
++    if (!passes && has_arrived(port, tlp))
++      fail($sformatf("port %0d: %s passed the posted writes held for credits", port, what));
++  endtask
++
++  // each waiting TLP must leave after the held write beside it
++  task automatic release_posted(int port, pta_tb_tlp later [$], pta_tb_tlp held [$], string where);
++    far[port].hold_grant[CLASS_P] = 0;
++    drain(4000, where);
++    foreach (later[index])
++      if (arrival_index(port, later[index]) < arrival_index(port, held[index]))
++        fail($sformatf("%s: TLP %0d left before posted write %0d", where, later[index].serial,
++                       held[index].serial));
++  endtask
++
++  // relaxed ordering: a completion with RO passes; a read with RO, a completion
++  // without it and a posted write with RO wait
++  task automatic relaxed_phase(int port);
++    pta_tb_tlp first;
++    pta_tb_tlp second;
++    pta_tb_tlp passing;
++    pta_tb_tlp waiting [$];
++    pta_tb_tlp held [$];
++    first = memory_write(next_serial(), port_address(port, 32'h0030_0000), 64, 16'h0000, 1);
++    second = memory_write(next_serial(), port_address(port, 32'h0030_1000), 64, 16'h0000, 1);
++    hold_posted(port, first, second);
++
++    passing = with_ordering(completion(next_serial(), 16'h0000, device_id(port), 4), 1, 0);
++    fabric.send(passing);
++    expect_passing(port, passing, final_rules, "a completion with RO");
++
++    waiting.push_back(with_ordering(memory_read(next_serial(), port_address(port, 32'h0030_2000), 4), 1, 0));
++    waiting.push_back(completion(next_serial(), 16'h0000, device_id(port), 4));
++    waiting.push_back(with_ordering(memory_write(next_serial(), port_address(port, 32'h0030_3000), 1,
++                                                 16'h0000, 1), 1, 0));
++    foreach (waiting[index])
++      fabric.send(waiting[index]);
++    expect_passing(port, waiting[0], 0, "a read with RO");
++    expect_passing(port, waiting[1], 0, "a completion without RO");
++    expect_passing(port, waiting[2], 0, "a posted write with RO");
++    if (!final_rules)
++      waiting.push_back(passing);
++    foreach (waiting[index])
++      held.push_back(second);
++    release_posted(port, waiting, held, "relaxed ordering");
++  endtask
++
++  // ID-based ordering: a read and a completion of another ID pass; a read of the
++  // second held write's requester, a completion of the first one's and a posted
++  // write of another ID wait
++  task automatic id_based_phase(int port);
++    pta_tb_tlp first;
++    pta_tb_tlp second;
++    pta_tb_tlp passing [$];
++    pta_tb_tlp waiting [$];
++    pta_tb_tlp held [$];
++    first = memory_write(next_serial(), port_address(port, 32'h0040_0000), 64, FIRST_ID, 1);
++    second = memory_write(next_serial(), port_address(port, 32'h0040_1000), 64, SECOND_ID, 1);
++    hold_posted(port, first, second);
++
++    passing.push_back(with_ordering(memory_read(next_serial(), port_address(port, 32'h0040_2000), 4,
++                                                OTHER_ID), 0, 1));
++    passing.push_back(with_ordering(completion(next_serial(), OTHER_ID, device_id(port), 4), 0, 1));
++    foreach (passing[index])
++      fabric.send(passing[index]);
++    expect_passing(port, passing[0], final_rules, "a read with IDO of another requester");
++    expect_passing(port, passing[1], final_rules, "a completion with IDO of another completer");
++
++    waiting.push_back(with_ordering(memory_read(next_serial(), port_address(port, 32'h0040_3000), 4,
++                                                SECOND_ID), 0, 1));
++    waiting.push_back(with_ordering(completion(next_serial(), FIRST_ID, device_id(port), 4), 0, 1));
++    waiting.push_back(with_ordering(memory_write(next_serial(), port_address(port, 32'h0040_4000), 1,
++                                                 OTHER_ID, 1), 0, 1));
++    foreach (waiting[index])
++      fabric.send(waiting[index]);
++    expect_passing(port, waiting[0], 0, "a read with IDO of a held write's requester");
++    expect_passing(port, waiting[1], 0, "a completion with IDO of a held write's requester");
++    expect_passing(port, waiting[2], 0, "a posted write with IDO of another requester");
++    held.push_back(second);
++    held.push_back(first);
++    held.push_back(second);
++    if (!final_rules)
++      foreach (passing[index]) begin
++        waiting.push_back(passing[index]);
++        held.push_back(second);
++      end
++    release_posted(port, waiting, held, "ID-based ordering");
++  endtask
++
++  task automatic test_relaxed();
++    start_up();
++    configure_all();
++    relaxed_phase(0);
++    relaxed_phase(3);
++    for (int port = 0; port < 4; port++)
++      expect_clean_adapter(port, "relaxed");
++  endtask
++
++  task automatic test_id_based();
++    start_up();
++    configure_all();
++    id_based_phase(1);
++    id_based_phase(2);
++    for (int port = 0; port < 4; port++)
++      expect_clean_adapter(port, "id_based");
++  endtask
++
+   // tlp dwords with their lcrc, as a data path carries them
+   function automatic void tlp_stream(pta_tb_tlp tlp, output dword_t stream[$]);
+     stream.delete();
+@@ -2148,6 +2319,8 @@
+       "workload": test_workload();
+       "latency": test_latency();
+       "ordering": test_ordering();
++      "relaxed": test_relaxed();
++      "id_based": test_id_based();
+       "errors": test_errors();
+       "starve": test_starve();
+       "reset_traffic": test_reset_traffic();
