@@ -64,3 +64,23 @@ ci-early:
 ci: lint model-test four-state
 	$(MAKE) -j 4 ci-function ci-place
 	$(MAKE) ci-equiv ci-floorplan ci-early
+
+# Every level from the checkout to GDS, the sign-off command on each (one at a
+# time, since each takes tens of GB), then the project's own checks. Every
+# step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) abstract-pta_adapter abstract-pta_hub
+	$(MAKE) route-pta_top
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) -D rev=$(REV) --out build/signoff/$$level-$(REV) || status=1; \
+	done; \
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/results/asap7/$(level)/$(FLOW_VARIANT)/6_final.def) || status=1; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) scripts/scan_shift.py $(FLOW_BUILD)/$$level/results/asap7/$$level/$(FLOW_VARIANT)/6_final.v \
+	    --out build/checks/scan_shift/$$level || status=1; \
+	done; \
+	scripts/flat_timing.sh || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
