@@ -21,6 +21,9 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 007 pta_adapter placement     +36.5    0        +17.6     not run        not run   4,455 um2, 48.9% 9d778f1
 007 pta_hub     placement     +55.7    0        -2.4      880 (2.1%)     not run   3,770 um2, 43.2% 9d778f1
 007 pta_top     placement     +63.0    0        +10.6     39,889 (3.4%)  not run   3,159 um2, 9.6%  9d778f1
+008 pta_adapter routed        +21.7    0        +9.8      19             0         4,708 um2        working copy
+008 pta_hub     routed        +1.1     not read -26.8     1,391          0         not read         f2f4b6b
+008 pta_top     routed        not read not read not read  20             0         not read         f2f4b6b
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -31,3 +34,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - credit-loop
 - 006-top-link-relays
 - 007-rebuild-at-depth-12
+- 008-first-routed-levels
