@@ -95,3 +95,8 @@ output_ns = [0.0, 5.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the hub has no clock gate, so test_mode is read by nothing inside it; the port stands so that every partition has the same scan ports"

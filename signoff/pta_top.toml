@@ -50,6 +50,26 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "asynchronous reset inputs, each through a three-stage reset synchronizer in every domain that uses it"
 
+[[crossing]]
+scheme = "reset"
+from = ["bridge_core_rst_n"]
+reason = "the clk reset as the APB bridge sees it, through a reset synchronizer of its own in the pclk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_register_file.u_access_port.acknowledge", "u_register_file.irq"]
+reason = "the four-phase request and acknowledge of an APB access, each through a two-stage synchronizer, and the interrupt level into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address", "u_apb_bridge.request_data", "u_apb_bridge.request_write"]
+reason = "held stable by the bridge from before the request rises until the acknowledge falls, and taken on clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.u_access_port.response_data", "u_register_file.u_access_port.response_error"]
+reason = "held stable by the access port from before the acknowledge rises until the request falls, and taken on pclk only once the synchronized acknowledge is seen"
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
