@@ -43,11 +43,14 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFL* DFFHQx4*
 # the flow's command line, where the platform's own setting cannot replace it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-RTL_COMMON := rtl/common/pta_pkg.sv $(filter-out rtl/common/pta_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-pta_adapter_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/adapter/*.sv))
-pta_hub_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/hub/*.sv))
-pta_top_RTL := $(RTL_COMMON) $(wildcard rtl/top/pta_top_pkg.sv) \
-  $(filter-out rtl/top/pta_top_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
+# The final revision builds from its patched copy: RTL_ROOT=build/final/rtl
+# with FLOW_BUILD=build/flow-final and FLOW_VARIANT=final.
+RTL_ROOT ?= rtl
+RTL_COMMON := $(RTL_ROOT)/common/pta_pkg.sv $(filter-out $(RTL_ROOT)/common/pta_pkg.sv,$(sort $(wildcard $(RTL_ROOT)/common/*.sv)))
+pta_adapter_RTL := $(RTL_COMMON) $(sort $(wildcard $(RTL_ROOT)/adapter/*.sv))
+pta_hub_RTL := $(RTL_COMMON) $(sort $(wildcard $(RTL_ROOT)/hub/*.sv))
+pta_top_RTL := $(RTL_COMMON) $(wildcard $(RTL_ROOT)/top/pta_top_pkg.sv) \
+  $(filter-out $(RTL_ROOT)/top/pta_top_pkg.sv,$(sort $(wildcard $(RTL_ROOT)/top/*.sv))) \
   $(filter-out $(RTL_COMMON),$(pta_adapter_RTL) $(pta_hub_RTL))
 pta_top_BLACKBOXES := pta_adapter pta_hub
 
@@ -66,7 +69,7 @@ $(FLOW_BUILD)/$(1)/synth/synth.v: $$(sort $$($(1)_RTL)) constraints/$(1).sdc too
 	$$($(1)_SYNTH_NEEDS)
 	SYNTH_TOP=$(1) \
 	SYNTH_FILES="$$($(1)_RTL)" \
-	SYNTH_INCLUDE="rtl/common" \
+	SYNTH_INCLUDE="$(RTL_ROOT)/common" \
 	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	SYNTH_SDC=constraints/$(1).sdc \
 	SYNTH_LIBERTY="$(STDCELL_SS) $$($(1)_VIEWS) $$(foreach macro,$$($(1)_MACROS),$(ASAP7_LIB)/$$(macro).lib)" \
