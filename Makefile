@@ -68,6 +68,8 @@ ci: lint model-test four-state
 # Every level from the checkout to GDS, the sign-off command on each (one at a
 # time, since each takes tens of GB), then the project's own checks. Every
 # step runs, and the target fails if any of them failed.
+final_netlist = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/6_final.v
+
 .PHONY: signoff
 signoff:
 	$(MAKE) abstract-pta_adapter abstract-pta_hub
@@ -77,10 +79,11 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) -D rev=$(REV) --out build/signoff/$$level-$(REV) || status=1; \
 	done; \
 	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/results/asap7/$(level)/$(FLOW_VARIANT)/6_final.def) || status=1; \
-	for level in $(LEVELS); do \
-	  $(PYTHON) scripts/scan_shift.py $(FLOW_BUILD)/$$level/results/asap7/$$level/$(FLOW_VARIANT)/6_final.v \
-	    --out build/checks/scan_shift/$$level || status=1; \
+	for level in pta_adapter pta_hub; do \
+	  $(PYTHON) scripts/scan_shift.py $(call final_netlist,$$level) --out build/checks/scan_shift/$$level || status=1; \
 	done; \
+	$(PYTHON) scripts/scan_shift.py $(call final_netlist,pta_top) --out build/checks/scan_shift/pta_top \
+	  --link $(call final_netlist,pta_adapter) --link $(call final_netlist,pta_hub) || status=1; \
 	scripts/flat_timing.sh || status=1; \
 	$(MAKE) four-state || status=1; \
 	exit $$status
