@@ -24,6 +24,7 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 008 pta_adapter routed        +21.7    0        +9.8      19             0         4,708 um2        working copy
 008 pta_hub     routed        +1.1     not read -26.8     1,391          0         not read         f2f4b6b
 008 pta_top     routed        not read not read not read  20             0         not read         f2f4b6b
+009 pta_adapter placement     +47.2    0        -4.6      not run        not run   50.7%            final revision, working
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -35,3 +36,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 006-top-link-relays
 - 007-rebuild-at-depth-12
 - 008-first-routed-levels
+- 009-final-revision-placed
