@@ -65,6 +65,9 @@ proc drive_scan_output {block name net} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
+    # supplies: the power grid's connection rules ran before this cell existed
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         $buffer setLocation {*}[[$iterm getInst] getLocation]
