@@ -1,6 +1,22 @@
 # tree estimates on M5, where the trunks run
 set_wire_rc -clock -layer M5
 
+# own-logic region
+# Cells outside the region's group may not stand inside it, so with the region
+# in place the tree's leaf buffers and the hold buffers for the top's own
+# registers were all pushed to the free lane at its edge, up to 90 um from
+# their loads, and leaf slew reached 93 ps at TT. The region has done its work
+# once placement is legal, so it is removed before the tree is built.
+set block [ord::get_db_block]
+set group [$block findGroup own_logic]
+if {$group ne "NULL"} {
+  odb::dbGroup_destroy $group
+}
+set region [$block findRegion own_logic]
+if {$region ne "NULL"} {
+  odb::dbRegion_destroy $region
+}
+
 # SRAM clock pins
 # The SRAMs leave the clock net while the tree is built and join its leaves
 # afterwards. Left on the net, they get a macro tree of their own and are

@@ -12,6 +12,13 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PLACE_DENSITY = 0.55
+# clock tree
+# Unbounded, the tree builder spent skew on timing: it clocked the partitions
+# about 95 ps (SS) after the top's own registers, which broke hold into them
+# at FF and setup out of them at SS. Skew is bounded to a little under the
+# sign-off limit on port registers (30 ps), and the slew aim is set so that
+# register clock pins stay under 60 ps at TT.
+export CTS_ARGS = -max_skew 25 -max_sink_slew 75 -sink_clustering_max_diameter 40
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top_layer_rc.tcl
 export SLOW_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ss.lib))
 export FAST_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ff.lib))
