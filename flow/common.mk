@@ -48,3 +48,8 @@ export TREE_LEAF_MACROS = fakeram*
 # Flat timing of a partition inside the top reads hold 4 to 6 ps worse than
 # the partition alone, and the SRAM inputs need 50 ps of hold at every corner.
 export HOLD_SLACK_MARGIN = 15
+
+# routing
+# one round of timing repair on the extracted routes
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_route.tcl
+export ECO_HOLD_MARGIN = 5
