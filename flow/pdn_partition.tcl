@@ -11,7 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# A level's config may narrow the M5 pitch. A row between two of the hub's
+# SRAMs is about 6 um long, and at 5.4 um it can meet a strap of a net near one
+# end only, while the SRAM clock buffers stand at the other end. The hub takes
+# half the pitch.
+set m5_pitch [expr {[info exists ::env(PDN_M5_PITCH)] ? $::env(PDN_M5_PITCH) : 5.4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 # A level's config may widen the M6 pitch. The hub's M6 is its only layer
 # across the SRAM row for the buses to and from the centre, so the hub takes
 # twice the pitch.
