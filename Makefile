@@ -23,12 +23,12 @@ help:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module pta_top $(pta_top_RTL) $(SIM_MODELS)
 
-# lock, design description, testbench and mutants at every level, side by side
+# lock, design description, testbench, mutants and coverage at every level, side by side
 CI_FUNCTION := $(addprefix ci-function-,$(LEVELS))
 
 $(CI_FUNCTION): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) -D rev=$(REV) \
-	  --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$*
+	  --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$*
 
 ci-function: $(CI_FUNCTION)
 
