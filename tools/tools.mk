@@ -207,3 +207,12 @@ flow-all:
 .PHONY: four-state
 four-state:
 	SIMULATOR="$(POPPY) sim --threads 2" scripts/four_state_reset.sh
+
+# the README's picture of the routed top, from its final DEF
+.PHONY: picture-routed
+picture-routed:
+	PICTURE_LEFS="$(STDCELL_LEF) $(pta_top_PICTURE_LEFS)" \
+	PICTURE_DEF=$(call flow_results,pta_top)/6_final.def \
+	PICTURE_PNG=$(CURDIR)/doc/images/pta_top_routed.png PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+	$(CONVERT) doc/images/pta_top_routed.png -colors 16 doc/images/pta_top_routed.png
