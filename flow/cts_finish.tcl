@@ -73,20 +73,7 @@ foreach {name root} $::macro_clock_pins {
 }
 detailed_placement
 
-# port buffers
-# Timing repair after the tree folded the top's APB input buffers into the
-# logic behind them (39 ports met logic directly). Each port keeps its buffer.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
-    }
-  }
-}
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 # Port budgets count from the registers' mean clock arrival once the tree is
 # built, so the constraints are read again before timing repair.
