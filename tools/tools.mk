@@ -123,7 +123,7 @@ netlist-$(1): $(FLOW_BUILD)/$(1)/synth/synth.v $(FLOW_BUILD)/$(1)/floorplan.mk
 	fi
 	# the flow does not follow the floorplan and its hooks: start again from the floorplan when they change
 	for file in $(FLOW_BUILD)/$(1)/floorplan.tcl flow/common.mk flow/$(1)/config.mk flow/pins.tcl flow/macros.tcl \
-	    flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/dont_use.tcl flow/pdn_partition.tcl flow/pdn_top.tcl; do \
+	    flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/dont_use.tcl flow/pdn_partition.tcl flow/pdn_top.tcl; do \
 	  if [ -f $(FLOW_BUILD)/$(1)/placed.stamp ] && [ $$$$file -nt $(FLOW_BUILD)/$(1)/placed.stamp ]; then \
 	    rm -f $(call flow_results,$(1))/2_* $(call flow_results,$(1))/3_*; \
 	  fi; \
@@ -168,7 +168,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rule,$(level))))
 # clock tree, routing, fill, extraction and GDS. The flow follows file dates
 # only, so the stages from the tree on are cleared when their scripts and
 # settings change in content.
-ROUTE_INPUTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/eco_route.tcl flow/common.mk
+ROUTE_INPUTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/port_buffers.tcl flow/eco_route.tcl flow/common.mk
 
 define route_rule
 .PHONY: route-$(1)
