@@ -439,6 +439,20 @@ module pta_tb;
     fail($sformatf("%s: port %0d saw %0d of %0d TLPs", where, port, far[port].arrivals.size(), count));
   endtask
 
+  task automatic wait_sent(int port, int limit);
+    for (int waited = 0; waited < limit && far[port].queued() != 0; waited++)
+      @(negedge clk);
+    if (far[port].queued() != 0)
+      fail($sformatf("far side %0d still has traffic queued after %0d cycles", port, limit));
+  endtask
+
+  // a TLP that the adapter drops by design need not reach fab_up
+  function automatic void excuse_up(pta_tb_tlp tlp);
+    for (int index = 0; index < board.lists[4].size(); index++)
+      if (board.lists[4].get(index).tlp.same_as(tlp))
+        board.lists[4].get(index).optional = 1;
+  endfunction
+
   // a clk reset at its stated length, with the models and software following it; the
   // far sides and the fabric offer their first transfer in the first cycle after it
   pta_tb_tlp first_after_reset = null;
@@ -744,6 +758,19 @@ module pta_tb;
         fail($sformatf("lone TLP: %0d cycles from fab_dn to its last word", far[3].arrival_cycles[0] - lone.cycle_in));
     end
     drain(2000, "latency");
+
+    // Once every grant is in, port 0's posted credit is its 18 initial credits again, so
+    // with grants held once more one write of 18 leaves and the next two wait.
+    wait_cycles(400);
+    far[0].hold_grant[0] = 1;
+    far[0].clear_records();
+    for (int index = 0; index < 3; index++)
+      fabric.send(memory_write(next_serial(), port_address(0, 32'h0000_8000 + (32'(index) << 12)), 64, 16'h0000, 1));
+    wait_cycles(400);
+    if (far[0].arrivals.size() != 1)
+      fail($sformatf("port 0: %0d writes of 18 credits left on the 18 left after its grants", far[0].arrivals.size()));
+    far[0].hold_grant[0] = 0;
+    drain(2000, "posted credit after grants");
   endtask
 
   // credit shaker for the ordering run: withholds and releases grants in varied orders
@@ -834,23 +861,41 @@ module pta_tb;
     far[0].hold_grant[0] = 0;
     drain(3000, "read behind the write in tracker entry 9");
 
-    // posted held at fab_up until port 0's writes wait in the adapter: a completion
-    // received after them must not go up first; the completion path is first restarted,
-    // for a different number of cycles each time
-    for (int trial = 0; trial < 3; trial++) begin
-      if (trial > 0) begin
-        reg_write(adapter_register(0, AD_CTRL), 32'h0000_0007);
-        wait_cycles(20 + trial);
-        reg_write(adapter_register(0, AD_CTRL), 32'h0000_000F);
-        far[0].restart_path(2);
-      end
+    // Posted TLPs are withheld on fab_up until port 0's and port 2's writes wait in their
+    // adapters. A completion received after them on port 0, and a read on port 2, must not
+    // go up first. From the second trial on, port 0's completion path is disabled while its
+    // completion waits, which drops the completion and its tie to the next-to-last write,
+    // and is enabled again after a different number of cycles each time. A completion
+    // received after the restart must then wait for the last write and no longer.
+    for (int trial = 0; trial < 4; trial++) begin
+      pta_tb_tlp dropped;
       fabric.set_accept(3'b110);
       for (int index = 0; index < 4; index++)
-        far[0].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(index), 12'h000}), 64, device_id(0), 1));
-      far[0].queue_tlp(completion(next_serial(), device_id(0), 16'h0000, 2));
-      wait_cycles(600);
+        for (int port = 0; port < 4; port += 2)
+          far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(index), 12'h000}), 64,
+                                           device_id(port), 1));
+      wait_sent(0, 600);
+      wait_sent(2, 600);
+      dropped = completion(next_serial(), device_id(0), 16'h0000, 2);
+      far[0].queue_tlp(dropped);
+      far[2].queue_tlp(memory_read(next_serial(), ROOT_ADDRESS + 64'h0001_0000, 1, device_id(2)));
+      wait_sent(0, 100);
+      far[0].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'h0002_0000, 1, device_id(0), 1));
+      wait_sent(0, 100);
+      wait_cycles(100);
+      if (trial > 0) begin
+        excuse_up(dropped);
+        reg_write(adapter_register(0, AD_CTRL), 32'h0000_0007);
+        wait_cycles(12 * trial);
+        reg_write(adapter_register(0, AD_CTRL), 32'h0000_000F);
+        far[0].restart_path(2);
+        far[0].queue_tlp(completion(next_serial(), device_id(0), 16'h0000, 2));
+        wait_sent(0, 100);
+        wait_cycles(100);
+      end
       fabric.set_accept(3'b111);
-      drain(3000, "completion behind writes waiting in the adapter");
+      drain(3000, "completion and read behind writes waiting in the adapter");
+      board.drop_optional();
     end
 
     // a read behind writes that wait for credits leaves after all of them
@@ -1347,6 +1392,7 @@ module pta_tb;
     for (int port = 0; port < 2; port++)
       expect_clean_adapter(port, "starve");
     posted_past_waiting();
+    debit_report_timing();
   endtask
 
   // Port 2 has no request or completion credits, and its adapter takes nine TLPs of each
@@ -1382,6 +1428,75 @@ module pta_tb;
     far[2].add_credit(1, SPACE_NP);
     far[2].add_credit(2, SPACE_CPL);
     drain(4000, "posted write past waiting requests");
+  endtask
+
+  // Adapter 1's completion path restarts with two credits, the cost of a completion with
+  // one dword, and its far side grants only when told. Of four such completions the first
+  // leaves at once and the second on a first grant. The third is refused from then until
+  // a second grant 1,024 cycles after the first, so it waits less than 1,024 cycles and no
+  // debit report may come. The fourth then waits with no grant and must be reported.
+  // Its report follows the grant that let the third go by the 1,024 cycles of refusal and
+  // the few cycles that the grant, the pick and the report's own packet take.
+  localparam int REPORT_LATENCY_BOUND = 16;
+
+  task automatic debit_report_timing();
+    longint unsigned second_grant;
+    longint unsigned report_cycle;
+    int reported;
+    for (int path = 0; path < 3; path++)
+      far[1].hold_grant[path] = 1;
+    far[1].space[2] = 16'd2;
+    reg_write(adapter_register(1, AD_CTRL), 32'h0000_0007);
+    reg_write(adapter_register(1, AD_CREDIT_CPL), 32'd2);
+    reg_write(adapter_register(1, AD_CTRL), 32'h0000_000F);
+    far[1].restart_path(2);
+    far[1].clear_records();
+    for (int index = 0; index < 4; index++)
+      fabric.send(completion(next_serial(), 16'h0000, device_id(1), 1));
+    wait_arrivals(1, 1, 600, "debit report timing, first completion");
+    wait_cycles(100);
+
+    far[1].send_grant(2);
+    wait_cycles(DEBIT_REPORT_CYCLES);
+    far[1].send_grant(2);
+    wait_arrivals(1, 3, 200, "debit report timing, completions on the two grants");
+    if (far[1].grant_word_cycles.size() != 2) begin
+      fail($sformatf("debit report timing: %0d grants on tp1_rx, the far side sent 2",
+                     far[1].grant_word_cycles.size()));
+      return;
+    end
+    second_grant = far[1].grant_word_cycles[1];
+    if (second_grant - far[1].grant_word_cycles[0] != longint'(DEBIT_REPORT_CYCLES))
+      fail($sformatf("debit report timing: grants taken %0d cycles apart, not %0d",
+                     second_grant - far[1].grant_word_cycles[0], DEBIT_REPORT_CYCLES));
+    foreach (far[1].debit_path[index])
+      if (far[1].debit_path[index] == CLASS_CPL)
+        fail($sformatf("port 1: debit report %0d cycles after the first grant, with no completion refused for %0d",
+                       far[1].debit_cycle[index] - far[1].grant_word_cycles[0], DEBIT_REPORT_CYCLES));
+
+    reported = -1;
+    for (int waited = 0; waited < DEBIT_REPORT_CYCLES + 200 && reported < 0; waited++) begin
+      foreach (far[1].debit_path[index])
+        if (reported < 0 && far[1].debit_path[index] == CLASS_CPL)
+          reported = index;
+      @(negedge clk);
+    end
+    if (reported < 0) begin
+      fail("port 1: no debit report for a completion refused for credits since the second grant");
+    end else begin
+      report_cycle = far[1].debit_cycle[reported];
+      if (report_cycle - second_grant < longint'(DEBIT_REPORT_CYCLES) ||
+          report_cycle - second_grant > longint'(DEBIT_REPORT_CYCLES + REPORT_LATENCY_BOUND))
+        fail($sformatf("port 1: debit report %0d cycles after the second grant, expected %0d to %0d",
+                       report_cycle - second_grant, DEBIT_REPORT_CYCLES, DEBIT_REPORT_CYCLES + REPORT_LATENCY_BOUND));
+      if (far[1].debit_received[reported] != 16'd6)
+        fail($sformatf("port 1: debit report of %0d after three completions of 2 credits",
+                       far[1].debit_received[reported]));
+    end
+    for (int path = 0; path < 3; path++)
+      far[1].hold_grant[path] = 0;
+    drain(2000, "debit report timing");
+    expect_clean_adapter(1, "debit report timing");
   endtask
 
   // run 6: rst_n at its minimum length in two-way sustained traffic
@@ -1667,6 +1782,24 @@ module pta_tb;
     drain(4000, "stop, broadcasts at a stopped port");
   endtask
 
+  // Adapter 0 is stopped while its far side sends short writes back to back, so words
+  // that arrive after the receiver has halted wait in its skid buffer over the stop and
+  // must go on whole once the adapter runs again.
+  task automatic stop_in_stream();
+    for (int index = 0; index < 40; index++)
+      far[0].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(index), 12'h000}), 1 + index % 3,
+                                    device_id(0), 1));
+    wait_cycles(12);
+    stop_gates(5'b11110, 4'b0001);
+    reg_poll(REG_CLOCK_STATUS, 32'h0000_0101, 32'h0000_0100, 20, "adapter 0 stopped in a stream");
+    stop_checks(5'b00001);
+    wait_cycles(100);
+    stop_checks(5'b00000);
+    stop_gates(5'b11111, 4'b0001);
+    reg_poll(REG_CLOCK_STATUS, 32'h0000_0101, 32'h0000_0001, 20, "adapter 0 running after a stream");
+    drain(3000, "stop in a stream");
+  endtask
+
   task automatic test_stop();
     logic [31:0] status;
     int group_discards;
@@ -1697,6 +1830,7 @@ module pta_tb;
     end
 
     stopped_port_broadcasts();
+    stop_in_stream();
 
     // the hub's gate stays open while any adapter's gate is open
     reg_write(REG_CLOCK_EN, 32'h0000_000F);
@@ -1769,29 +1903,37 @@ module pta_tb;
       if (port != 2)
         reg_expect(adapter_register(port, AD_DLLP_RX_STATUS), 32'h0000_0007, 0, "no DLLP on other ports");
 
-    // transmit on every port, then a busy register on port 3
+    // transmit on every port, then a busy register on every port
     for (int port = 0; port < 4; port++)
       reg_write(adapter_register(port, AD_DLLP_TX), 32'hC300_0000 + 32'(port));
     wait_cycles(40);
     for (int port = 0; port < 4; port++)
       if (far[port].dllp_received.size() != 1 || far[port].dllp_received[0] != 32'hC300_0000 + 32'(port))
         fail($sformatf("port %0d: DLLP not received once as written", port));
-    far[3].ready_percent = 0;
+    for (int port = 0; port < 4; port++)
+      far[port].ready_percent = 0;
     wait_cycles(4);
-    reg_write(adapter_register(3, AD_DLLP_TX), 32'hC400_0001);
-    reg_expect(adapter_register(3, AD_STATUS), 32'h0000_0004, 32'h0000_0004, "DLLP transmit busy");
-    apb_access(1, adapter_register(3, AD_DLLP_TX), 32'hC400_0002, unused, error);
-    if (!error)
-      fail("write to a busy DLLP transmit register not answered with PSLVERR");
-    far[3].ready_percent = 100;
+    for (int port = 0; port < 4; port++) begin
+      reg_write(adapter_register(port, AD_DLLP_TX), 32'hC400_0001 + 32'(port << 8));
+      reg_expect(adapter_register(port, AD_STATUS), 32'h0000_0004, 32'h0000_0004,
+                 $sformatf("port %0d DLLP transmit busy", port));
+      apb_access(1, adapter_register(port, AD_DLLP_TX), 32'hC400_0002 + 32'(port << 8), unused, error);
+      if (!error)
+        fail($sformatf("port %0d: write to a busy DLLP transmit register not answered with PSLVERR", port));
+    end
+    for (int port = 0; port < 4; port++)
+      far[port].ready_percent = 100;
     wait_cycles(40);
-    reg_expect(adapter_register(3, AD_STATUS), 32'h0000_0004, 0, "DLLP transmit idle");
-    reg_write(adapter_register(3, AD_DLLP_TX), 32'hC400_0003);
+    for (int port = 0; port < 4; port++) begin
+      reg_expect(adapter_register(port, AD_STATUS), 32'h0000_0004, 0, $sformatf("port %0d DLLP transmit idle", port));
+      reg_write(adapter_register(port, AD_DLLP_TX), 32'hC400_0003 + 32'(port << 8));
+    end
     wait_cycles(40);
-    if (far[3].dllp_received.size() != 3 || far[3].dllp_received[1] != 32'hC400_0001 ||
-        far[3].dllp_received[2] != 32'hC400_0003)
-      fail($sformatf("port 3: %0d DLLPs after the busy write, expected the first and third",
-                     far[3].dllp_received.size()));
+    for (int port = 0; port < 4; port++)
+      if (far[port].dllp_received.size() != 3 || far[port].dllp_received[1] != 32'hC400_0001 + 32'(port << 8) ||
+          far[port].dllp_received[2] != 32'hC400_0003 + 32'(port << 8))
+        fail($sformatf("port %0d: %0d DLLPs after the busy write, expected the first and third", port,
+                       far[port].dllp_received.size()));
 
     // dllps while data flows both ways
     traffic_burst(6);
@@ -2069,6 +2211,46 @@ module pta_tb;
     expect_clean_adapter(port, "flush, reads waiting");
   endtask
 
+  // Adapter 2 is disabled with its path enables left set, so its sequence numbers and
+  // credits restart only through the flush. While it is disabled the hub still routes to
+  // the port, and the port's queue at the hub fills to all 16 descriptors (4 posted, 8
+  // requests, 4 completions) without holding fab_dn for other ports. The adapter then
+  // comes back with the port enable alone and takes them all.
+  task automatic flush_with_paths_kept();
+    pta_tb_tlp other;
+    for (int index = 0; index < 3; index++)
+      for (int kind = 0; kind < 3; kind++) begin
+        fabric.send(downstream_tlp(2, kind));
+        far[2].queue_tlp(upstream_tlp(2, kind));
+      end
+    drain(3000, "flush with paths kept, before");
+    far[2].link_up = 0;
+    reg_write(adapter_register(2, AD_CTRL), 32'h0000_000E);
+    reg_poll(adapter_register(2, AD_STATUS), 32'h1, 32'h1, 40, "adapter 2 flushed with its paths enabled");
+    far[2].clear_records();
+
+    for (int index = 0; index < 4; index++) begin
+      fabric.send(memory_write(next_serial(), port_address(2, 32'h0030_0000 + (32'(index) << 12)), 2, 16'h0000, 1));
+      fabric.send(memory_read(next_serial(), port_address(2, 32'h0031_0000 + (32'(index) << 12)), 1));
+      fabric.send(memory_read(next_serial(), port_address(2, 32'h0032_0000 + (32'(index) << 12)), 1));
+      fabric.send(completion(next_serial(), 16'h0000, device_id(2), 1));
+    end
+    other = memory_write(next_serial(), port_address(3, 32'h0030_0000), 1, 16'h0000, 1);
+    far[3].clear_records();
+    fabric.send(other);
+    wait_arrivals(3, 1, 300, "a TLP for port 3 behind 16 queued for disabled adapter 2");
+    if (far[2].arrivals.size() != 0)
+      fail("a TLP reached disabled adapter 2");
+
+    far[2].reinit(0);
+    far[2].link_up = 1;
+    reg_write(adapter_register(2, AD_CTRL), 32'h0000_000F);
+    for (int kind = 0; kind < 3; kind++)
+      far[2].queue_tlp(upstream_tlp(2, kind));
+    drain(3000, "flush with paths kept, after");
+    expect_clean_adapter(2, "flush with paths kept");
+  endtask
+
   task automatic test_flush();
     int hub_urs;
     int adapter_urs;
@@ -2128,6 +2310,7 @@ module pta_tb;
       if (port != 1)
         expect_clean_adapter(port, "flush, other ports");
     flush_waiting_reads(0);
+    flush_with_paths_kept();
   endtask
 
   // sequencer

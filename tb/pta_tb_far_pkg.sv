@@ -312,6 +312,12 @@ package pta_tb_far_pkg;
       raw_queue.push_back(packet);
     endfunction
 
+    // a grant of everything freed so far, sent at the next packet boundary even while
+    // grants are held
+    function void send_grant(int path);
+      grant_due[path] = 1;
+    endfunction
+
     // a path disabled and enabled again starts over on both sides
     function void restart_path(int path);
       tx_limit[path] = initial_credit[path];
