@@ -1,23 +1,23 @@
-include = "signoff/pta_adapter.limits.toml"
+include = ["signoff/pta_adapter.limits.toml", "signoff/pta_rev_$rev.toml"]
 name = "pta_adapter-$rev"
-design = "designs/pta_adapter.json"
+design = "${source_root}designs/pta_adapter.json"
 
 [vars]
 rev = "base"
 
 [files]
-synth = "build/flow/pta_adapter/synth/synth.v"
-def = "build/flow/pta_adapter/results/asap7/pta_adapter/$rev/6_final.def"
-gds = "build/flow/pta_adapter/results/asap7/pta_adapter/$rev/6_final.gds"
+synth = "$flow/pta_adapter/synth/synth.v"
+def = "$flow/pta_adapter/results/asap7/pta_adapter/$rev/6_final.def"
+gds = "$flow/pta_adapter/results/asap7/pta_adapter/$rev/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["${source_root}tb/models/fakeram_256x64.sv"]
 
 # the bench simulates the whole subsystem, so the other partition's memory needs its model
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
+model = ["${source_root}tb/models/fakeram7_64x256.sv"]
 
 [[mode]]
 name = "func"

@@ -1,23 +1,23 @@
-include = "signoff/pta_hub.limits.toml"
+include = ["signoff/pta_hub.limits.toml", "signoff/pta_rev_$rev.toml"]
 name = "pta_hub-$rev"
-design = "designs/pta_hub.json"
+design = "${source_root}designs/pta_hub.json"
 
 [vars]
 rev = "base"
 
 [files]
-synth = "build/flow/pta_hub/synth/synth.v"
-def = "build/flow/pta_hub/results/asap7/pta_hub/$rev/6_final.def"
-gds = "build/flow/pta_hub/results/asap7/pta_hub/$rev/6_final.gds"
+synth = "$flow/pta_hub/synth/synth.v"
+def = "$flow/pta_hub/results/asap7/pta_hub/$rev/6_final.def"
+gds = "$flow/pta_hub/results/asap7/pta_hub/$rev/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
+model = ["${source_root}tb/models/fakeram7_64x256.sv"]
 
 # the bench simulates the whole subsystem, so the other partition's memory needs its model
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["${source_root}tb/models/fakeram_256x64.sv"]
 
 [[mode]]
 name = "func"
@@ -100,3 +100,8 @@ load_ff = 5.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "the hub has no clock gate, so test_mode is read by nothing inside it; the port stands so that every partition has the same scan ports"
+
+[[coverage.exclude]]
+module = "pta_hub_dn_port"
+text = ["default: begin"]
+reason = "the flush state has three values in two bits, starts from reset at FLUSH_IDLE and moves only between its three values, so the fourth code is never reached"

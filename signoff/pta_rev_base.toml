@@ -1,0 +1,4 @@
+# base revision: the project's own sources and the base layout
+[vars]
+flow = "build/flow"
+source_root = ""
