@@ -107,25 +107,36 @@ tightens it.
 
 ``FLAT_PARASITICS=none`` and ``FLAT_CLOCKS=ideal`` run the same steps on
 netlists that have no parasitics or no clock tree yet, and such a run always
-fails as a trial. No level was routed when the script was written. It was run
-on the placed and stitched netlists of each level with parasitics estimated
-from placement and ideal clocks:
+fails as a trial. The session also fails when a partition does not link, a
+cell has no library cell, a loaded driver has no parasitics, ``check_setup``
+reports anything, the log holds an error, or a corner runs past
+``FLAT_TIMEOUT`` (1,800 s). It was seen to fail on a missing SPEF, on a fabric
+budget raised from 445 to 800 ps, on a SPEF line with extra words, on a hub
+netlist whose module was renamed, and on a time-out of 30 s.
 
-====== ============ ============ =========================================
-corner setup        hold         worst path
-====== ============ ============ =========================================
-SS     -207.6 ps                 inside the hub, merge output data
-FF                  -9.3 ps      adapter reassembly write data to SRAM
-====== ============ ============ =========================================
+The port delays count from the mean arrival of all registers when the levels
+are read flat, and from the top's own registers in the top's sign-off run. The
+two agree once the levels are balanced (4.5 ps apart at SS in the run below).
 
-Through the hub to adapter links the worst setup slack was 196.0 ps at SS and
-the worst hold slack 66.8 ps at FF. With propagated clocks on the same netlists the unbuffered clock nets put the
-partitions' registers 25 to 45 ns after the top's at SS, which the arrival
-comparison reported as failures. Both figures describe unfinished layouts, not
-the design. The script was also seen to fail on a run folder without
-parasitics, and on a hub SPEF cut off after 3,000 nets (27,084 loaded drivers
-without parasitics). It has not yet been seen to pass. A corner takes about two
-minutes with ideal clocks and five with propagated ones.
+On the routed levels of the sign-off runs ``pta_adapter-base``,
+``pta_hub-base`` and ``pta_top-base`` (layout of commit ff30e8e), in about four
+minutes a corner on two threads:
+
+============================ ============ ============
+paths                        SS setup     FF hold
+============================ ============ ============
+whole design                 -6.7 ps      +5.7 ps
+fabric ports                 -6.7 ps      +5.7 ps
+transport ports              +0.3 ps      +13.6 ps
+hub to adapters              +281.0 ps    +88.2 ps
+adapters to hub              +324.9 ps    +55.6 ps
+top to partitions            +82.4 ps     +54.5 ps
+============================ ============ ============
+
+The worst path is fab_dn_data[244] into the hub's intake register. The mean
+register arrival of every partition lies within 13.5 ps of the top's at SS
+and within 14.8 ps at FF, so the levels are balanced as the plan asks. The
+check fails at SS on the fabric path and passes at FF.
 
 Scan shift
 ----------

@@ -53,5 +53,28 @@ hold from -14.1 to +2.0 ps, and the partitions from +6.7 to +14.1
 ps (adapter) and +2.6 to +12.6 ps (hub) of hold at unchanged setup. The last
 setup miss is one fab_dn_data bit into the hub, whose path is the port, its
 buffer and the hub's pin: the hub's registers are clocked about 17 ps ahead
-of the top's, within the tree's skew of 17.8 ps. Sign-off's figures on these
-layouts follow in the README and in signoff/pending.
+of the top's, within the tree's skew of 17.8 ps.
+
+The sign-off command's whole runs on the layouts of commit ff30e8e:
+
+=========== ============ ============ ======================================
+level       setup at SS  hold         checks that failed
+=========== ============ ============ ======================================
+pta_adapter +15.7 ps     +13.9 ps     none but stale pending rows and record
+pta_hub     +34.6 ps     +11.1 ps     none but stale pending rows
+pta_top     -10.3 ps     met          slack (fabric inputs into the hub), ir
+                                      at the bump pattern (6.28% and 7.63%)
+=========== ============ ============ ======================================
+
+At the top the clock slew, port skew and port buffer checks pass, and flat
+timing puts every partition's mean register arrival within 13.5 ps of the
+top's at SS (DR-10).
+
+A trial with the top's hold margin after the tree lowered from 15 to 5 ps
+(build of the same commit with only that setting changed) read -6.0 ps of
+setup at SS and +6.0 ps of hold at FF in the same sessions, against -4.4 and
++5.0 ps without it, so the setting was not kept. The fabric inputs into the
+hub carry hold cells (HB1xp67, 42 ps at SS) that the flow's session, with
+both corners loaded and the partitions clocked through their root gates,
+asks for and that a session with FF alone reads as 20 to 30 ps more than
+needed. Repairing hold in a session of its own per corner is the next step.

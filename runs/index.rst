@@ -4,6 +4,9 @@ Runs
 Placed figures at SS with ideal clocks; overflow is the global-route trial of
 the placement (tracks, and the share of the die over 100%); the DRC count is a
 detailed-route trial of the placement without a clock tree, where one was run.
+Rows of runs 008 and 010 at the routed stage give the sign-off command's
+slack (setup at SS, hold at the worst corner) and the flow's global-route
+overflow and router faults.
 
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC count area             commit or working state
@@ -25,6 +28,9 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 008 pta_hub     routed        +1.1     not read -26.8     1,391          0         not read         f2f4b6b
 008 pta_top     routed        not read not read not read  20             0         not read         f2f4b6b
 009 pta_adapter placement     +47.2    0        -4.6      not run        not run   50.7%            final revision, working
+010 pta_adapter routed        +15.7    0        +13.9     14             0         4,665 um2        ff30e8e
+010 pta_hub     routed        +34.6    0        +11.1     1,716          0         4,540 um2        ff30e8e
+010 pta_top     routed        -10.3    -80      met       13             0         not read         ff30e8e
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -37,3 +43,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 007-rebuild-at-depth-12
 - 008-first-routed-levels
 - 009-final-revision-placed
+- 010-top-clock-tree
