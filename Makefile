@@ -36,13 +36,14 @@ ci-function: $(CI_FUNCTION)
 
 # flow through placement, with its own checks, on the adapter; the hub and the
 # top follow so that every level gets its early sign-off run on a placed DEF
+# (report-LEVEL writes that DEF; flow-all writes only the top's)
 placed_def = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/3_place.def
 placed_odb = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/3_place.odb
 
 ci-place:
 	$(MAKE) checks-pta_adapter report-pta_adapter
 	$(MAKE) flow-all
-	$(MAKE) checks-pta_hub checks-pta_top
+	$(MAKE) checks-pta_hub report-pta_hub checks-pta_top
 
 ci-equiv:
 	$(MAKE) equiv-pta_adapter NETLIST=$(call placed_odb,pta_adapter)
