@@ -23,12 +23,14 @@ model = ["${source_root}tb/models/fakeram7_64x256.sv"]
 name = "pta_adapter"
 lef = "$flow/pta_adapter/views/pta_adapter.lef"
 gds = "$flow/pta_adapter/results/asap7/pta_adapter/$rev/6_final.gds"
+report = "build/signoff/pta_adapter-$rev/report.json"
 lib = { slow = "$flow/pta_adapter/views/pta_adapter_ss.lib", typical = "$flow/pta_adapter/views/pta_adapter_tt.lib", fast = "$flow/pta_adapter/views/pta_adapter_ff.lib" }
 
 [[macro]]
 name = "pta_hub"
 lef = "$flow/pta_hub/views/pta_hub.lef"
 gds = "$flow/pta_hub/results/asap7/pta_hub/$rev/6_final.gds"
+report = "build/signoff/pta_hub-$rev/report.json"
 lib = { slow = "$flow/pta_hub/views/pta_hub_ss.lib", typical = "$flow/pta_hub/views/pta_hub_tt.lib", fast = "$flow/pta_hub/views/pta_hub_ff.lib" }
 
 [[mode]]
@@ -77,9 +79,8 @@ input_ns = [0.0, 0.2666]
 output_ns = [0.0, 0.2666]
 
 [power]
-# each partition draws the power of its own sign-off run on the workload
-macro_mw.pta_adapter = 37.7
-macro_mw.pta_hub = 51.5
+# each partition draws the power of its own whole sign-off run, read from
+# that run's report
 # Bumps of each rail stand 50 um apart, the two rails interleaved, and each
 # 16 um pad feeds the M9 straps under it. Made by scripts/bump_sources.py from
 # the routed top's DEF.
