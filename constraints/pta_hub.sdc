@@ -67,14 +67,20 @@ set_output_delay {*}$outside -min 0 $downstream_outputs
 # The top's fabric budget, 445 ps each way in func and 4 ns in shift, plus
 # 25 ps for the top's port buffer and the wire between the die's north edge and
 # the hub.
+# At the top, the hub's registers are clocked up to 32 ps ahead of the top's
+# at SS when the two are balanced at FF, since the top's tree and the hub's
+# own scale differently between the corners. Fabric inputs into the hub get
+# that much more in the hub's own run, so that they close at the top in both.
 if {$mode eq "shift"} {
   set fabric 4025
+  set fabric_skew 0
 } else {
   set fabric 470
+  set fabric_skew 35
 }
 set fabric_inputs [get_ports {fab_dn_valid fab_dn_data* fab_dn_last fab_up_ready fab_up_accept*}]
 set fabric_outputs [get_ports {fab_dn_ready fab_up_valid fab_up_data* fab_up_last}]
-set_input_delay {*}$outside -max $fabric $fabric_inputs
+set_input_delay {*}$outside -max [expr {$fabric + $fabric_skew}] $fabric_inputs
 set_input_delay {*}$outside -min 0 $fabric_inputs
 set_output_delay {*}$outside -max $fabric $fabric_outputs
 set_output_delay {*}$outside -min 0 $fabric_outputs
