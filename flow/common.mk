@@ -53,3 +53,5 @@ export HOLD_SLACK_MARGIN = 15
 # one round of timing repair on the extracted routes
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_route.tcl
 export ECO_HOLD_MARGIN = 5
+# setup slack that the round keeps in hand, also against its own hold repair
+export ECO_SETUP_MARGIN = 0

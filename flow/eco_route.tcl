@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -skip_buffer_removal -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
+repair_timing -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 foreach name $port_buffers {
   set inst [$block findInst $name]

@@ -31,3 +31,10 @@ export ADDITIONAL_GDS = $(WORK_HOME)/../pta_adapter/results/asap7/pta_adapter/$(
 # buffers took the global route from 2,425 tracks of overflow to 711,350.
 # Repair after placement and after the tree stands.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Setup slack kept in hand by the repairs after the tree and on the routes.
+# Without it, hold repair at FF spent the slack of fabric and transport inputs
+# down to nothing in the flow's two-corner view (a hold buffer of 39 ps at SS
+# on tp3_tx_ready, port buffers sized down on fab_dn_data), and the same paths
+# missed setup at SS by 2 ps when timed one corner at a time.
+export SETUP_SLACK_MARGIN = 10
+export ECO_SETUP_MARGIN = 10
