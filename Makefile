@@ -66,19 +66,27 @@ ci: lint model-test four-state
 	$(MAKE) -j 4 ci-function ci-place
 	$(MAKE) ci-equiv ci-floorplan ci-early
 
-# Every level from the checkout to GDS, the sign-off command on each (one at a
-# time, since each takes tens of GB), then the project's own checks. Every
-# step runs, and the target fails if any of them failed.
+# Every level from the checkout to GDS, the sign-off command on each, then the
+# project's own checks. The two partitions' runs go side by side (each takes
+# about 90 minutes and under half of the machine's memory); the top's follows,
+# since it reads their verdicts and powers. Every step runs, and the target
+# fails if any of them failed.
 final_netlist = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/6_final.v
+SIGNOFF_FLAGS ?= --record
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) -D rev=$(REV) $(SIGNOFF_FLAGS) --out build/signoff/$(1)-$(REV)
 
 .PHONY: signoff
 signoff:
-	$(MAKE) abstract-pta_adapter abstract-pta_hub
+	$(MAKE) -j 2 abstract-pta_adapter abstract-pta_hub
 	$(MAKE) route-pta_top
+	mkdir -p build/signoff
 	status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) -D rev=$(REV) --out build/signoff/$$level-$(REV) || status=1; \
-	done; \
+	$(call signoff_run,pta_adapter) > build/signoff/pta_adapter-$(REV).log 2>&1 & adapter=$$!; \
+	$(call signoff_run,pta_hub) > build/signoff/pta_hub-$(REV).log 2>&1 & hub=$$!; \
+	wait $$adapter || status=1; \
+	wait $$hub || status=1; \
+	tail -n 1 build/signoff/pta_adapter-$(REV).log build/signoff/pta_hub-$(REV).log; \
+	$(call signoff_run,pta_top) || status=1; \
 	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/results/asap7/$(level)/$(FLOW_VARIANT)/6_final.def) || status=1; \
 	for level in pta_adapter pta_hub; do \
 	  $(PYTHON) scripts/scan_shift.py $(call final_netlist,$$level) --out build/checks/scan_shift/$$level || status=1; \
