@@ -20,6 +20,8 @@ script                   checks                                           target
 ``scan_shift.py``        a pattern shifted through every chain            every bit out in order, chain
                                                                           lengths add up to the scan
                                                                           flops
+``compare_outline.py``   the final revision's routed adapter against the  same die, pins, SRAM places,
+                         base's                                           rows and power grid
 ======================== ================================================ ==============================
 
 The floorplan rules (utilization, keep-out, channels between partitions, pin
@@ -196,3 +198,26 @@ overlaps another, on a supply pin with no net, and on a supply net that is not
 in one piece. It was seen to fail on the adapter with a copy of its constraints
 that lacked the transport output delays and named a port that does not exist
 (68 unconstrained endpoints, and the warning for the missing port).
+
+Outline comparison
+------------------
+
+.. code-block:: sh
+
+   make final-outline
+   scripts/compare_outline.py BASE_DEF FINAL_DEF
+
+``make final-outline`` routes the final revision's adapter in the base
+floorplan (``FLOW_VARIANT=final``) and compares its routed DEF with the base
+adapter's. The script reads both DEFs in full and compares the die area and
+units, every pin with its shapes and placement, the place and orientation of
+every macro (every component whose master is not a standard cell of the kit),
+every row, and the power grid: the special nets, their wires as multisets, and
+the DEF's own via definitions that those wires use. Standard cells, signal
+nets and fill are not compared, since they are what the revision changes. A
+section whose entry count disagrees with its header, a statement that it
+cannot parse, or a file cut short fails the script.
+
+It was seen to fail on a copy of the final adapter's DEF with one signal pin
+moved by 216 nm (``OUTLINE FAIL: pta_adapter differs in pins``) and on a copy
+cut short after 2 MB (``the final DEF cannot be read``).

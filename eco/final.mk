@@ -39,3 +39,17 @@ final-lint: final-rtl
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module pta_top $(final_top_rtl) $(SIM_MODELS)
 
 .PHONY: final-rtl final-lint
+
+# The final revision's adapter through routing in the base floorplan, and its
+# routed outline (die, pins, SRAM places, rows, power grid) compared with the
+# base adapter's.
+FINAL_FLOW_BUILD ?= build/flow-final
+final-route: final-rtl
+	$(MAKE) route-pta_adapter RTL_ROOT=$(FINAL_DIR)/rtl FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final
+
+final-outline: final-route
+	$(MAKE) route-pta_adapter
+	$(PYTHON) scripts/compare_outline.py $(FLOW_BUILD)/pta_adapter/results/asap7/pta_adapter/base/6_final.def \
+	  $(FINAL_FLOW_BUILD)/pta_adapter/results/asap7/pta_adapter/final/6_final.def
+
+.PHONY: final-route final-outline
