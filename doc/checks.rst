@@ -218,6 +218,6 @@ nets and fill are not compared, since they are what the revision changes. A
 section whose entry count disagrees with its header, a statement that it
 cannot parse, or a file cut short fails the script.
 
-It was seen to fail on a copy of the final adapter's DEF with one signal pin
+It was seen to fail on a copy of the final adapter's DEF with the VDD pin
 moved by 216 nm (``OUTLINE FAIL: pta_adapter differs in pins``) and on a copy
 cut short after 2 MB (``the final DEF cannot be read``).
