@@ -118,27 +118,33 @@ netlist whose module was renamed, and on a time-out of 30 s.
 
 The port delays count from the mean arrival of all registers when the levels
 are read flat, and from the top's own registers in the top's sign-off run. The
-two agree once the levels are balanced (4.5 ps apart at SS in the run below).
+two agree once the levels are balanced (7.8 ps apart at SS and 13.5 ps at FF in
+the run below), so flat timing reads the top's inputs that much later than
+the top's own run does.
 
-On the routed levels of the sign-off runs ``pta_adapter-base``,
-``pta_hub-base`` and ``pta_top-base`` (layout of commit ff30e8e), in about four
-minutes a corner on two threads:
+On the routed levels of the whole sign-off runs ``pta_adapter-base``,
+``pta_hub-base`` and ``pta_top-base`` that ``make signoff`` made from a clean
+clone of commit a61d99e, in about four minutes a corner on two threads:
 
 ============================ ============ ============
 paths                        SS setup     FF hold
 ============================ ============ ============
-whole design                 -6.7 ps      +5.7 ps
-fabric ports                 -6.7 ps      +5.7 ps
-transport ports              +0.3 ps      +13.6 ps
-hub to adapters              +281.0 ps    +88.2 ps
-adapters to hub              +324.9 ps    +55.6 ps
-top to partitions            +82.4 ps     +54.5 ps
+whole design                 +0.3 ps      +9.2 ps
+fabric ports                 +3.7 ps      +18.0 ps
+transport ports              +0.3 ps      +16.0 ps
+hub to adapters              +266.9 ps    +87.3 ps
+adapters to hub              +313.9 ps    +78.0 ps
+top to partitions            +153.8 ps    +61.7 ps
+partitions to top            +149.5 ps    +57.1 ps
 ============================ ============ ============
 
-The worst path is fab_dn_data[244] into the hub's intake register. The mean
-register arrival of every partition lies within 13.5 ps of the top's at SS
-and within 14.8 ps at FF, so the levels are balanced as the plan asks. The
-check fails at SS on the fabric path and passes at FF.
+The worst setup path is tp3_tx_ready into the adapter's output register, and
+the worst hold path lies inside the hub (between two of its intake
+registers' scan pins). The mean register arrival of every partition lies
+within 15.3 ps of the top's at SS and within 22.0 ps at FF. The check passes
+at both corners. The same run on the layouts of commit ff30e8e, before the
+hub's fabric inputs were given room for the skew at SS, failed there by
+6.7 ps (fab_dn_data[244] into the hub's intake register).
 
 Scan shift
 ----------
