@@ -4,7 +4,7 @@ Runs
 Placed figures at SS with ideal clocks; overflow is the global-route trial of
 the placement (tracks, and the share of the die over 100%); the DRC count is a
 detailed-route trial of the placement without a clock tree, where one was run.
-Rows of runs 008 and 010 at the routed stage give the sign-off command's
+Rows of runs 008, 010 and 011 at the routed stage give the sign-off command's
 slack (setup at SS, hold at the worst corner) and the flow's global-route
 overflow and router faults.
 
@@ -31,6 +31,9 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 010 pta_adapter routed        +15.7    0        +13.9     14             0         4,665 um2        ff30e8e
 010 pta_hub     routed        +34.6    0        +11.1     1,716          0         4,540 um2        ff30e8e
 010 pta_top     routed        -10.3    -80      met       13             0         not read         ff30e8e
+011 pta_adapter routed        +15.7    0        +13.9     14             0         4,665 um2        a61d99e
+011 pta_hub     routed        +16.1    0        +9.2      1,302          0         4,679 um2        a61d99e
+011 pta_top     routed        +9.4     0        +7.2      19             0         3,030 um2        a61d99e
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -44,3 +47,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 008-first-routed-levels
 - 009-final-revision-placed
 - 010-top-clock-tree
+- 011-fabric-skew-and-repair-margin
