@@ -24,3 +24,16 @@ top_supply_layer = "M6"
 [power]
 corner = "SS"
 macro_mw.fakeram_256x64 = 1.5
+
+# frozen outline: 115.896 x 120.420 um
+[[goal]]
+figure = "die_area_um2"
+max = 13957.0
+
+[[goal]]
+figure = "bench_cycles_per_posted_write"
+max = 36.0
+
+[[goal]]
+figure = "bench_grant_to_first_word_cycles"
+max = 8.0

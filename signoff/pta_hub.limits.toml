@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 [power]
 corner = "SS"
 macro_mw.fakeram7_64x256 = 2.0
+
+# frozen outline: 352.512 x 63.180 um
+[[goal]]
+figure = "die_area_um2"
+max = 22272.0

@@ -69,3 +69,8 @@ max = 36.0
 [[goal]]
 figure = "bench_grant_to_first_word_cycles"
 max = 8.0
+
+# frozen outline: 581.904 x 232.740 um
+[[goal]]
+figure = "die_area_um2"
+max = 135433.0
