@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the outline of two routed DEFs of one level: die, pins, macros, rows and power grid."""
+"""Compare the outline of two routed DEFs of one level: die, core, pins, macros or partitions, rows and power grid."""
 
 import argparse
 import collections
@@ -15,6 +15,17 @@ SKIPPED = {"NONDEFAULTRULES", "REGIONS", "BLOCKAGES", "NETS", "GROUPS", "FILLS",
            "STYLES", "PINPROPERTIES", "PROPERTYDEFINITIONS"}
 PLACEMENTS = {"PLACED", "FIXED", "COVER"}
 LISTED = 10
+EDGES = ("W", "S", "E", "N")
+
+# the hard instances that each level must hold, by master, and by name where
+# the name is fixed by the floorplan
+EXPECTED = {
+    "pta_adapter": {"masters": {"fakeram_256x64": 6}, "names": {}},
+    "pta_hub": {"masters": {"fakeram7_64x256": 8}, "names": {}},
+    "pta_top": {"masters": {"pta_adapter": 4, "pta_hub": 1},
+                "names": {"u_adapter0": "pta_adapter", "u_adapter1": "pta_adapter", "u_adapter2": "pta_adapter",
+                          "u_adapter3": "pta_adapter", "u_hub": "pta_hub"}},
+}
 
 
 class Unreadable(Exception):
@@ -172,6 +183,8 @@ def parse_component(layout, words, cell):
         else:
             raise ValueError(f"component option {keyword!r}")
     if not cell.search(master):
+        if name in layout.macros:
+            raise ValueError(f"component {name} given twice")
         layout.macros[name] = (master, placement)
 
 
@@ -234,6 +247,8 @@ def parse_pin(layout, words):
             raise ValueError(f"pin option {keyword!r}")
     for port in ports:
         port["shapes"].sort()
+    if name in layout.pins:
+        raise ValueError(f"pin {name} given twice")
     layout.pins[name] = (tuple(sorted(fields.items())),
                          tuple((tuple(port["shapes"]), port["placement"]) for port in ports))
 
@@ -345,12 +360,94 @@ def describe(value):
     return text if len(text) <= 160 else text[:157] + "..."
 
 
-def die_size(layout):
+def box(points):
+    xs = [value[0] for value in points]
+    ys = [value[1] for value in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def box_size(layout, corners):
     scale = int(layout.units[-1]) if layout.units[-1].isdigit() else 1
-    if len(layout.die) != 2:
-        return f"{len(layout.die)} corners"
-    (left, bottom), (right, top) = layout.die[0][:2], layout.die[1][:2]
+    left, bottom, right, top = corners
     return f"{(right - left) / scale:.3f} x {(top - bottom) / scale:.3f} um"
+
+
+def core(layout):
+    """Return the box that the rows span, or None without rows."""
+    if not layout.rows:
+        return None
+    lefts, rights = [], []
+    for _, x, _, _, rest in layout.rows.values():
+        count = int(rest[1]) if rest[:1] == ("DO",) else 1
+        step = int(rest[5]) if len(rest) > 4 else 0
+        lefts.append(x)
+        rights.append(x + count * step)
+
+    # rows abut, so the row height is the smallest step between row origins
+    origins = sorted({row[2] for row in layout.rows.values()})
+    height = min(upper - lower for lower, upper in zip(origins, origins[1:])) if len(origins) > 1 else 0
+    return min(lefts), origins[0], max(rights), origins[-1] + height
+
+
+def pin_order(layout):
+    """Return the signal pins of each die edge, sorted along it, by the edge nearest each pin's place."""
+    left, bottom, right, top = box(layout.die)
+    sides = {side: [] for side in EDGES + ("unplaced",)}
+    for name, (fields, ports) in layout.pins.items():
+        fields = dict(fields)
+        if fields.get("SPECIAL") or fields.get("USE") in ("POWER", "GROUND"):
+            continue
+        for shapes, placement in ports:
+            if placement is None:
+                sides["unplaced"].append((0, name))
+                continue
+            x, y = placement[1][:2]
+            distance = {"W": x - left, "S": y - bottom, "E": right - x, "N": top - y}
+            side = min(EDGES, key=distance.get)
+            sides[side].append((y if side in ("W", "E") else x, name))
+    return {side: [name for _, name in sorted(pins)] for side, pins in sides.items()}
+
+
+def compare_order(base, final, differences):
+    base_order, final_order = pin_order(base), pin_order(final)
+    differing = 0
+    for side in base_order:
+        base_names, final_names = base_order[side], final_order[side]
+        if base_names == final_names:
+            continue
+        differing += 1
+        position = next((index for index, (one, other) in enumerate(zip(base_names, final_names)) if one != other),
+                        min(len(base_names), len(final_names)))
+        base_name = base_names[position] if position < len(base_names) else "the end"
+        final_name = final_names[position] if position < len(final_names) else "the end"
+        differences.append(f"pin order: edge {side} has {len(base_names)} pins in base, {len(final_names)} in final, "
+                           f"first differing at place {position} (base {base_name}, final {final_name})")
+    counts = ", ".join(f"{side} {len(base_order[side])}" for side in EDGES)
+    if base_order["unplaced"]:
+        counts += f", {len(base_order['unplaced'])} unplaced"
+    return f"{counts} signal pins along the edges", differing
+
+
+def check_expected(layout, level, revision, problems):
+    """Note every way in which a DEF's hard instances differ from what the level must hold."""
+    expected = EXPECTED[level]
+    masters = collections.Counter(master for master, _ in layout.macros.values())
+    found = sum(min(masters[master], count) for master, count in expected["masters"].items())
+    wanted = sum(expected["masters"].values())
+    if found == 0:
+        problems.append(f"{revision} DEF holds none of the {wanted} expected instances")
+    for master in sorted(expected["masters"].keys() | masters.keys()):
+        if masters[master] != expected["masters"].get(master, 0):
+            problems.append(f"{revision} DEF holds {masters[master]} {master}, "
+                            f"expected {expected['masters'].get(master, 0)}")
+    for name, master in sorted(expected["names"].items()):
+        if name not in layout.macros:
+            problems.append(f"{revision} DEF has no {name}")
+        elif layout.macros[name][0] != master:
+            problems.append(f"{revision} DEF has {name} of {layout.macros[name][0]}, expected {master}")
+    for name, (master, placement) in sorted(layout.macros.items()):
+        if placement is None or placement[0] not in PLACEMENTS:
+            problems.append(f"{revision} DEF has {name} ({master}) not placed")
 
 
 def compare_grid(base, final, differences):
@@ -386,6 +483,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="the base revision's routed DEF")
     parser.add_argument("final", help="the final revision's routed DEF")
+    parser.add_argument("--level", choices=sorted(EXPECTED),
+                        help="the level that both DEFs must be; by default the base DEF's design")
     parser.add_argument("--cell-pattern", default=CELL.pattern,
                         help="regular expression for standard-cell masters; every other component is a macro")
     args = parser.parse_args()
@@ -397,44 +496,70 @@ def main():
             layouts[revision] = read(path, cell)
         except (OSError, UnicodeDecodeError, Unreadable) as error:
             print(f"{path}: cannot read: {error}")
-            print(f"OUTLINE FAIL: the {revision} DEF cannot be read")
+            level = f"{args.level} cannot be compared, " if args.level else ""
+            print(f"OUTLINE FAIL: {level}the {revision} DEF cannot be read")
             return 1
     base, final = layouts["base"], layouts["final"]
     print(f"base  {args.base}")
     print(f"final {args.final}")
 
     # header
+    level = args.level or base.design
     differences = []
-    for label, base_value, final_value in (("design", base.design, final.design), ("units", base.units, final.units),
-                                           ("die area", base.die, final.die)):
+    for label, base_value, final_value in (("design", base.design, final.design), ("units", base.units, final.units)):
         if base_value != final_value:
             differences.append(f"{label}: base {base_value}, final {final_value}")
-    header = len(differences) - int(base.die != final.die)
-    results = {"die area": (die_size(base), int(base.die != final.die))}
+    if level != base.design:
+        differences.append(f"design: base {base.design}, expected {level}")
+    header = len(differences)
 
-    # pins, macros and rows by name
+    # hard instances that the level must hold
+    if level not in EXPECTED:
+        print(f"OUTLINE FAIL: no expected instances are known for {level}")
+        return 1
+    problems = []
+    check_expected(base, level, "base", problems)
+    check_expected(final, level, "final", problems)
+    differences.extend(f"expected: {problem}" for problem in problems)
+
+    # die and core
+    results = {"die area": (box_size(base, box(base.die)), int(base.die != final.die))}
+    if base.die != final.die:
+        differences.append(f"die area: base {base.die}, final {final.die}")
+    base_core, final_core = core(base), core(final)
+    results["core"] = (box_size(base, base_core) if base_core else "no rows", int(base_core != final_core))
+    if base_core != final_core:
+        differences.append(f"core: base {base_core}, final {final_core}")
+
+    # pins, hard instances and rows by name
     shapes = sum(len(port_shapes) for _, ports in base.pins.values() for port_shapes, _ in ports)
+    results["pins"] = (f"{len(base.pins)} pins, {shapes} shapes",
+                       compare_tables("pins", base.pins, final.pins, differences))
+    results["pin order"] = compare_order(base, final, differences)
     masters = collections.Counter(master for master, _ in base.macros.values())
     kinds = ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))
-    results["pins"] = (f"{len(base.pins)} pins, {shapes} shapes", compare_tables("pins", base.pins, final.pins, differences))
-    results["macros"] = (f"{len(base.macros)} macros ({kinds})", compare_tables("macros", base.macros, final.macros, differences))
+    wanted = sum(EXPECTED[level]["masters"].values())
+    results["instances"] = (f"{len(base.macros)} by name ({kinds or 'none'})",
+                            compare_tables("instances", base.macros, final.macros, differences))
     results["rows"] = (f"{len(base.rows)} rows", compare_tables("rows", base.rows, final.rows, differences))
 
     results["power grid"], results["grid vias"] = compare_grid(base, final, differences)
 
-    print(f"level {base.design}")
+    print(f"level {level}")
+    print(f"  {'expected':<12} {wanted} instances in each DEF: {'held' if not problems else f'{len(problems)} faults'}")
     for label, (summary, differing) in results.items():
-        print(f"  {label:<11} {summary}: {'same' if differing == 0 else f'{differing} differ'}")
+        print(f"  {label:<12} {summary}: {'same' if differing == 0 else f'{differing} differ'}")
     for note in differences[:LISTED * len(results)]:
         print(f"  {note}")
     if len(differences) > LISTED * len(results):
         print(f"  ... {len(differences) - LISTED * len(results)} more")
 
     if differences:
-        failed = (["the DEF header"] if header else []) + [label for label, (_, differing) in results.items() if differing]
-        print(f"OUTLINE FAIL: {base.design} differs in {', '.join(failed)}")
+        failed = (["the DEF header"] if header else []) + (["the expected instances"] if problems else [])
+        failed += [label for label, (_, differing) in results.items() if differing]
+        print(f"OUTLINE FAIL: {level} differs in {', '.join(failed)}")
         return 1
-    print(f"OUTLINE PASS: {base.design} has the same die, pins, macros, rows and power grid in both revisions")
+    print(f"OUTLINE PASS: {level} has the same die, core, pins, instances, rows and power grid in both revisions")
     return 0
 
 
