@@ -49,7 +49,20 @@ final-route: final-rtl
 
 final-outline: final-route
 	$(MAKE) route-pta_adapter
-	$(PYTHON) scripts/compare_outline.py $(FLOW_BUILD)/pta_adapter/results/asap7/pta_adapter/base/6_final.def \
+	$(PYTHON) scripts/compare_outline.py --level pta_adapter \
+	  $(FLOW_BUILD)/pta_adapter/results/asap7/pta_adapter/base/6_final.def \
 	  $(FINAL_FLOW_BUILD)/pta_adapter/results/asap7/pta_adapter/final/6_final.def
 
-.PHONY: final-route final-outline
+# Every level's routed outline against the base's, on the DEFs that the flows
+# left. It routes nothing, and a level whose final DEF is missing fails.
+OUTLINE_LEVELS := pta_adapter pta_hub pta_top
+final-outline-all:
+	@status=0; \
+	for level in $(OUTLINE_LEVELS); do \
+	  $(PYTHON) scripts/compare_outline.py --level $$level \
+	    $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.def \
+	    $(FINAL_FLOW_BUILD)/$$level/results/asap7/$$level/final/6_final.def || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: final-route final-outline final-outline-all
