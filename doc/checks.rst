@@ -20,8 +20,9 @@ script                   checks                                           target
 ``scan_shift.py``        a pattern shifted through every chain            every bit out in order, chain
                                                                           lengths add up to the scan
                                                                           flops
-``compare_outline.py``   the final revision's routed adapter against the  same die, pins, SRAM places,
-                         base's                                           rows and power grid
+``compare_outline.py``   each level's final routed DEF against the        same die, core, pins and pin
+                         base's                                           order, SRAM and partition
+                                                                          places, rows and power grid
 ======================== ================================================ ==============================
 
 The floorplan rules (utilization, keep-out, channels between partitions, pin
@@ -211,19 +212,86 @@ Outline comparison
 .. code-block:: sh
 
    make final-outline
-   scripts/compare_outline.py BASE_DEF FINAL_DEF
+   make final-outline-all
+   scripts/compare_outline.py [--level LEVEL] BASE_DEF FINAL_DEF
 
 ``make final-outline`` routes the final revision's adapter in the base
 floorplan (``FLOW_VARIANT=final``) and compares its routed DEF with the base
-adapter's. The script reads both DEFs in full and compares the die area and
-units, every pin with its shapes and placement, the place and orientation of
-every macro (every component whose master is not a standard cell of the kit),
-every row, and the power grid: the special nets, their wires as multisets, and
-the DEF's own via definitions that those wires use. Standard cells, signal
-nets and fill are not compared, since they are what the revision changes. A
-section whose entry count disagrees with its header, a statement that it
-cannot parse, or a file cut short fails the script.
+adapter's. ``make final-outline-all`` routes nothing. It compares the routed
+DEF of every level in ``build/flow`` with the final revision's in
+``build/flow-final``, runs all three comparisons and fails if any of them
+fails, including a level whose final DEF does not exist yet.
 
-It was seen to fail on a copy of the final adapter's DEF with the VDD pin
-moved by 216 nm (``OUTLINE FAIL: pta_adapter differs in pins``) and on a copy
-cut short after 2 MB (``the final DEF cannot be read``).
+The script reads both DEFs line by line and parses only the header, the vias,
+the components, the pins and the special nets. It compares the design name and
+units, the die area, the core (the box that the rows span), every pin with its
+layer, shapes and placement, and the order of the signal pins along each die
+edge (each pin is taken to the edge nearest its place). Every hard instance is
+compared by name with its master, place and orientation. Hard instances are
+the components whose master is not a standard cell of the kit, which are the
+SRAMs in a partition and the partitions at the top. Rows and the power grid are compared
+as well (the special nets, their wires as multisets, and the DEF's own via
+definitions that those wires use). Standard cells, signal nets and fill are
+not compared, since they are what the revision changes.
+
+Each DEF must also hold exactly the hard instances of its level, placed:
+
+=============== ====================================================
+level           hard instances
+=============== ====================================================
+``pta_adapter`` six ``fakeram_256x64``
+``pta_hub``     eight ``fakeram7_64x256``
+``pta_top``     ``u_adapter0`` to ``u_adapter3`` (``pta_adapter``) and
+                ``u_hub`` (``pta_hub``)
+=============== ====================================================
+
+A missing or unreadable file, a section whose entry count disagrees with its
+header, a statement that cannot be parsed, a file cut short, a design name
+other than ``--level`` and a DEF without the instances above all fail the
+script. The top's base DEF (48 MB) is read in about 4 s.
+
+At commit bc9a609 ``make final-outline-all`` gave these verdicts:
+
+=============== ================================================================
+level           verdict
+=============== ================================================================
+``pta_adapter`` ``OUTLINE PASS`` (817 pins, 6 SRAMs, 758 rows, 28,520 grid wires)
+``pta_hub``     ``OUTLINE FAIL``, the final DEF does not exist yet
+``pta_top``     ``OUTLINE FAIL``, the final DEF does not exist yet
+=============== ================================================================
+
+The two levels stay failed until the final revision's hub and top are routed.
+
+Failing trials
+~~~~~~~~~~~~~~
+
+The first two trials are reproduced from the base DEFs by:
+
+.. code-block:: sh
+
+   tests/outline/make_bad_defs.py
+   scripts/compare_outline.py --level pta_top \
+     build/flow/pta_top/results/asap7/pta_top/base/6_final.def build/outline/pta_top_moved_partition.def
+   scripts/compare_outline.py --level pta_hub \
+     build/flow/pta_hub/results/asap7/pta_hub/base/6_final.def build/outline/pta_hub_moved_sram.def
+
+``tests/outline/make_bad_defs.py`` writes copies of the top's and the hub's
+base DEFs into ``build/outline/`` with one instance moved east by one site
+(54 nm, the step of the first row). The two adapter copies in the table were
+made by hand and are not kept. Every trial was run at commit bc9a609.
+
+================================================ ==================================================
+input                                            verdict
+================================================ ==================================================
+top with ``u_adapter2`` moved by one site        ``OUTLINE FAIL: pta_top differs in instances``
+hub with the ``g_up[1]`` SRAM moved by one site  ``OUTLINE FAIL: pta_hub differs in instances``
+final adapter with the VDD pin moved by 216 nm   ``OUTLINE FAIL: pta_adapter differs in pins``
+final adapter cut short after 2 MB               ``OUTLINE FAIL: pta_adapter cannot be compared, the
+                                                 final DEF cannot be read``
+base adapter compared as ``--level pta_top``     ``OUTLINE FAIL: pta_top differs in the DEF header,
+                                                 the expected instances``
+================================================ ==================================================
+
+The moved partition is reported as
+``u_adapter2 differs: base ('pta_adapter', ('FIXED', (336960, 5130), 'FN')),
+final ('pta_adapter', ('FIXED', (337014, 5130), 'FN'))``.
