@@ -38,10 +38,22 @@ pta_top_MACROS :=
 # places, latches, falling-edge flops and DFFHQx4, which has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFL* DFFHQx4*
 
+# Cells that hold repair may use besides the plain buffers, by the kit's
+# base name: the kit's four delay cells, which the platform bars with every
+# other narrow (xp) cell. With them, hold repair inserted 1,191 buffers in
+# the adapter and 5,746 in the hub, against 2,012 and 10,130 with plain
+# buffers alone, and routed setup slack was 3.7 and 4.4 ps better (run 013).
+# Every stage and hook of the layout reads this one list.
+HOLD_CELLS ?= HB1xp67 HB2xp67 HB3xp67 HB4xp67
+
 # The layout steps take the platform's list less the scan flops, which repair
-# must be free to size once they are swapped in, plus DFFHQx4. It has to go on
-# the flow's command line, where the platform's own setting cannot replace it.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# must be free to size once they are swapped in, plus DFFHQx4, and less the
+# hold cells above. The narrow cells are listed by name from the kit's LEF
+# so that the hold cells can be left out. The list has to go on the flow's
+# command line, where the platform's own setting cannot replace it.
+KIT_NARROW_CELLS := $(shell sed -n 's/^MACRO \(.*xp.*\)_ASAP7_75t_R *$$/\1/p' $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef)
+$(if $(KIT_NARROW_CELLS),,$(error no narrow cells read from the kit's LEF))
+FLOW_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(filter-out $(HOLD_CELLS),$(KIT_NARROW_CELLS))) ICG* DFFHQx4*
 
 # The final revision builds from its patched copy: RTL_ROOT=build/final/rtl
 # with FLOW_BUILD=build/flow-final and FLOW_VARIANT=final.
@@ -121,6 +133,11 @@ netlist-$(1): $(FLOW_BUILD)/$(1)/synth/synth.v $(FLOW_BUILD)/$(1)/floorplan.mk
 	  cp constraints/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc; \
 	  rm -f $(call flow_results,$(1))/1_synth.* $(call flow_results,$(1))/2_* $(call flow_results,$(1))/3_*; \
 	fi
+	# a new list of barred cells also starts the layout again from the floorplan
+	if [ "$$$$(cat $(FLOW_BUILD)/$(1)/dont_use.txt 2>/dev/null)" != "$(FLOW_DONT_USE)" ]; then \
+	  echo "$(FLOW_DONT_USE)" > $(FLOW_BUILD)/$(1)/dont_use.txt; \
+	  rm -f $(call flow_results,$(1))/2_* $(call flow_results,$(1))/3_*; \
+	fi
 	# the flow does not follow the floorplan and its hooks: start again from the floorplan when they change
 	for file in $(FLOW_BUILD)/$(1)/floorplan.tcl flow/common.mk flow/$(1)/config.mk flow/pins.tcl flow/macros.tcl \
 	    flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/dont_use.tcl flow/pdn_partition.tcl flow/pdn_top.tcl; do \
@@ -173,7 +190,7 @@ ROUTE_INPUTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/port_buffers.tcl fl
 define route_rule
 .PHONY: route-$(1)
 route-$(1): place-$(1)
-	sum=$$$$(cat $(ROUTE_INPUTS) flow/$(1)/config.mk | sha1sum | cut -c1-40); \
+	sum=$$$$(cat $(ROUTE_INPUTS) flow/$(1)/config.mk $(FLOW_BUILD)/$(1)/dont_use.txt | sha1sum | cut -c1-40); \
 	if [ "$$$$sum" != "$$$$(cat $(FLOW_BUILD)/$(1)/route.sum 2>/dev/null)" ]; then \
 	  rm -f $(call flow_results,$(1))/4_* $(call flow_results,$(1))/5_* $(call flow_results,$(1))/6_*; \
 	fi; \
