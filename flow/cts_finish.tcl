@@ -82,6 +82,7 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+source $::env(FLOW_DIR)/dont_use.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $::env(FLOW_DIR)/dont_use.tcl
 global_route -start_incremental
 repair_timing -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
 detailed_placement
