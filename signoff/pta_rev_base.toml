@@ -2,3 +2,4 @@
 [vars]
 flow = "build/flow"
 source_root = ""
+hub_run = "pta_hub-base"

@@ -2,3 +2,5 @@
 [vars]
 flow = "build/flow-final"
 source_root = "build/final/"
+# the hub is the same design in both revisions, signed off by its base run
+hub_run = "pta_hub-base"
