@@ -846,8 +846,8 @@ north edge above a gap at its centre. The APB, clock, reset and scan pins are on
 the west edge, and the top's own logic sits in the space the partitions leave,
 mostly at the west end near them. A square keep-out of a sixth of the die height
 on a side stands in the north-east corner for the USB4 PHY complex's reference
-PLL. It holds no cell, wire or power strap of this design and pushes the hub
-west of centre. Channels between partitions are at most 12 um wide. Partitions
+PLL. It holds no cell, wire or power strap of this design, and the hub stands
+west of it. Channels between partitions are at most 12 um wide. Partitions
 route to M6 and the top to M7, and M8 and M9 carry power.
 
 First estimates
@@ -890,8 +890,244 @@ keep-out                  32.0 x 32.0 um
 hub place                 x = 60.9 to 401.3 um        keep-out from x = 430.8
 ========================= =========================== ========================
 
-These figures are estimates. The first synthesis's cell areas replace them, and
-the script then derives the outline again.
+These figures are estimates. The frozen outline below is derived in the same
+way from the synthesized cell areas.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline was frozen at RTL freeze (the RTL of commit c2dc20e), as the
+floorplan script of commit f2f4b6b derives it, and holds for both revisions:
+
+=========== ===================== ===================== ===============
+level       die (um)              core (um)             die area (um2)
+=========== ===================== ===================== ===============
+pta_adapter 115.896 x 120.420     113.724 x 118.260     13,956.2
+pta_hub     352.512 x 63.180      350.352 x 61.020      22,271.7
+pta_top     581.904 x 232.740     579.744 x 230.580     135,432.3
+=========== ===================== ===================== ===============
+
+``flow/floorplan.py`` derives it from a synthesis record of each level
+(``flow/outline.toml``), the SRAMs' LEF sizes, the utilization targets and the
+placement grid. The adapter's record is its synthesis at tracker depth 12 of
+commit 9d778f1 (run record "Rebuild with the adapter outline at tracker depth
+12"). The hub's and the top's records are the syntheses of the run record
+"Rebuild of the three levels in the new floorplans". The records are kept when
+the RTL changes, so that the outline stays as derived. The synthesis of the
+frozen RTL in the ``make signoff`` run of commit a61d99e gives 3,838.0 um2 for
+the adapter, the same as its record, 3,008.0 um2 for the hub and 2,261.1 um2
+for the top.
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+Each partition's standard-cell area is its record's cell area and the terms
+that placement, the clock tree and hold repair add to it. The core then takes
+that area at the utilization target, and the SRAMs beside it. In the source
+column, "record" is the synthesis record and "script" a rule of
+``flow/floorplan.py``.
+
+===================== ========== ========== ============= ===========================================
+term                  adapter    hub        source        reason
+===================== ========== ========== ============= ===========================================
+synthesized cells     3,838.0    3,036.0    record        standard cells without the SRAMs
+scan flops            417.0      386.0      record,       every register (5,720 and 5,295) is swapped
+                                            script        to an SDFHx1, 0.0729 um2 larger than a
+                                                          DFFHQNx1
+placement growth      178.7      390.1      record        4.2% and 11.4% of the two terms above, the
+                                                          repair buffers and larger drives of the
+                                                          first placement
+clock tree            29.2       27.0       script        a BUFx4 for every 20 registers
+SRAM hold buffers     161.8      769.8      script        five BUFx2 on every SRAM input (6 x 74 and
+                                                          8 x 264 inputs) for the SRAMs' hold time
+taps                  83.6       105.5      script        a tap every 25 um of each row and one at
+                                                          each end, from the outline below
+standard cells        4,708.4    4,714.5                  sum of the terms above
+utilization target    51%        53%        specification
+free core area        9,235.6    8,929.7                  the standard cells at the target, rounded
+                                                          up with the core
+SRAMs                 4,213.4    12,448.8   LEF           6 x 16.72 x 42.0 um and 8 x 33.25 x 46.8 um
+core area             13,449.0   21,378.5
+core (um)             113.724 x  350.352 x  script        shapes below
+                      118.260    61.020
+margin (um)           1.08       1.08       script        four rows on every side of the core
+die (um)              115.896 x  352.512 x
+                      120.420    63.180
+===================== ========== ========== ============= ===========================================
+
+The adapter's core is nearly square and a little taller than wide, as in the
+first estimates. Its height is the square root of 1.04 times the area
+(13,445.5 um2 before rounding), 118.256 um, rounded up to 438 rows. Its width is
+the area over that height, rounded up to the 54 nm site. Because the taps
+follow from the outline, the script sizes the core twice. The die width gets
+12 nm more than the margins give, so that the M5 pins of a mirrored adapter
+fall on the top's tracks.
+
+The hub's width is set by its SRAM row, not by its area. The row, from west to
+east:
+
+=========================== ========= =================================================
+item                        um        reason
+=========================== ========= =================================================
+west strip                  10.800    configuration registers and their pins, which
+                                      would otherwise meet the back of the first SRAM
+eight SRAMs                 266.000   8 x 33.25 um
+channels of ports 0 and 3   21.600    2 x 10.8 um between the facing pin edges of a
+                                      downstream and an upstream buffer
+channels of ports 1 and 2   16.524    2 x 8.262 um in front of one pin edge, for its
+                                      264 wires on M3 and M5 at 90% fill, less the M5
+                                      straps and the router's 25% reserve
+centre gap                  29.052    521 fabric pins at 48 nm with 2 um to spare on
+                                      each side, and intake, decode and merge
+SRAM spacing                0.328     two sites between SRAMs standing back to back,
+                                      whose M4 obstructions count as wide metal, and
+                                      each SRAM rounded up to the site
+east strip                  6.048     rows past the last SRAM, where port 3's link
+                                      group reaches, 2 um clear of the edge
+core width                  350.352
+=========================== ========= =================================================
+
+The hub's height is its free area at 53% plus its SRAMs over that width,
+60.925 um, rounded up to 226 rows (61.020 um). This leaves a south strip of
+14.22 um under the row, against the 13.5 um that the port registers and the
+buses along the hub need. The rounding leaves the estimated utilization at
+52.8% in the hub and 51.0% in the adapter.
+
+The SRAMs' rows are cut back by a 1 um halo on every side, and SRAMs stacked
+in a column or standing back to back leave no rows between them. These lie
+inside the free core area, so they raise the density on the rows and not the
+outline. On the routed partitions of commit a61d99e the rows cover 8,760.2 of
+the adapter's 9,235.6 um2 of free area and 7,987.0 of the hub's 8,929.7 um2.
+
+Top outline
+~~~~~~~~~~~
+
+The top's height is the stack of the adapter row, the channel, the hub and the
+band over the hub. Its width follows from the 2.5:1 ratio, and the column at the
+west end for the top's own logic is the width that the adapter row leaves. The
+top's own cells set neither. Sources in quotes are run records.
+
+==================== ======== ====================== ============================================
+height term          um       source                 reason
+==================== ======== ====================== ============================================
+core inset           1.080    script                 four rows, as at every level
+port buffer strip    4.050    script                 15 rows under the adapters for the top's
+                                                     port buffers, between the die's transport
+                                                     pins and the adapters'
+adapter              120.420  above
+channel under hub    11.922   specification, "Top:   at most 12 um, rounded down to 0.192 um
+                              logic at the west end, (three M6 pitches), so that the hub's west
+                              2.5:1, clear channels" pins on M4 and M6 fall on the top's tracks.
+                                                     Its rows stay for the repeaters of the wires
+                                                     along it.
+hub                  63.180   above
+band over the hub    31.008   "First routed levels"  1,216 wires (149 configuration, status,
+                                                     clock, reset and test pins of each adapter
+                                                     and the hub's 620 west pins) at 39.6 tracks
+                                                     per um (M2, M4 and M6, less the router's 25%
+                                                     reserve, at 90% fill) need 30.70 um, rounded
+                                                     up to 114 rows and to the core's row grid
+core inset           1.080    script
+die height           232.740
+==================== ======== ====================== ============================================
+
+==================== ======== ====================== ============================================
+width term           um       source                 reason
+==================== ======== ====================== ============================================
+die width            581.904  specification, script  2.5 x 232.740 um = 581.850 um, rounded up to
+                                                     the 0.432 um grid on which a partition lands
+                                                     on the sites and on the top's M3 to M5
+                                                     tracks
+core insets          2.160    script                 four rows at each end
+adapter row          499.512  specification, script  four adapters at a pitch of 127.872 um,
+                                                     which is 12 um of channel rounded down to
+                                                     the grid (channels of 11.976 um)
+east end             0.096    script                 rounding of the row to the grid
+west column          80.136   "Top: logic at the     the remainder, for the top's own logic
+                              west end, 2.5:1, clear beside the APB pins
+                              channels"
+==================== ======== ====================== ============================================
+
+The hub is placed so that port 1's link group lies under its upstream buffer,
+and the adapters' link groups are placed so that those of ports 1 and 2 lie
+under the hub's two inner upstream buffers. The places, as lower-left corners:
+
+============== ======================= ===========
+instance       corner (um)             orientation
+============== ======================= ===========
+u_adapter0     81.216, 5.130           R0
+u_adapter1     209.088, 5.130          R0
+u_adapter2     336.960, 5.130          MY
+u_adapter3     464.832, 5.130          MY
+u_hub          152.064, 137.472        R0
+============== ======================= ===========
+
+The keep-out is a sixth of 232.740 um on a side (38.790 um), from
+(543.114, 193.950) um to the die's corner. It sets no term of the outline,
+because the hub and the adapters stand clear of it. The hub ends 38.5 um west
+of it (x = 504.576 um), and the adapter row ends 68.4 um below it. It takes the
+east end of the band.
+
+Area left to the top's logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own cells fill about 5% of the area that the partitions leave. On
+the routed top of the ``make signoff`` run of commit a61d99e, which is the
+signed-off layout, the die is 135,432.3 um2 and the four adapters and the hub
+take 78,096.5 um2 of it, which leaves 57,335.8 um2. The top's own standard
+cells (logic, buffers, clock tree and taps, without fill and decaps) take
+3,189.2 um2 of that, 5.6%, or 3,030.3 um2 and 5.3% without the taps. Decap
+cells fill 42,202.9 um2 of the top's rows. Against the derivation:
+
+=========== ================ ================ =========================================
+level       estimate (um2)   routed (um2)     routed fill
+=========== ================ ================ =========================================
+adapter     4,708.4          4,724.1          51.2% of the free core area
+hub         4,714.5          4,767.3          53.4% of the free core area
+top         2,839.5          3,189.2          5.6% of the area the partitions leave
+=========== ================ ================ =========================================
+
+The routed figures are read from the final DEFs of that run with each cell's
+LEF size. The top's estimate leaves out its taps. It was 11.1% of the
+25,537 um2 region (the west column and the band west of the hub) that holds the
+top's logic until placement is legal.
+
+The outline is not smaller at this release, for these reasons:
+
+- The outline was frozen with the RTL and must hold both revisions. The
+  requirements' section on the final RTL drop keeps the outline, pins,
+  partition places and SRAM places as the base revision left them. The final
+  revision's adapter, routed in the base floorplan, fills 52.9% of the free
+  core area against about 55% (run record "Fabric inputs into the hub, and the
+  repairs' setup margin at the top").
+- The routed partitions meet their utilization targets (table above), so their
+  outlines hold no spare area.
+- The top's size follows from the height of the stack and the 2.5:1 ratio, and
+  every um of height adds 2.5 um of width. Its own cells do not set it, which
+  is why the west column and the band hold far more room than the logic needs.
+- The band over the hub is the largest margin in the height. It carries every
+  configuration and status wire from the top's logic at the west end to the
+  partitions. A strip of 4.05 um overflowed by 345,809 tracks, and without a
+  strip the router took those wires across the hub on M7 and overflowed (run
+  record "Top: logic at the west end, 2.5:1, clear channels"). With a band of
+  11.3 um for the wires of adapters 1 to 3, the global route after the clock
+  tree found 1,941 nets that had to leave the west end against 1,251 tracks,
+  with 899% at the hub's north-west corner (run record "First routed levels").
+  Sizing the band for every wire raised the die from 533.5 x 213.3 um (run
+  record "Rebuild with the adapter outline at tracker depth 12") to
+  581.9 x 232.7 um.
+- Only fewer wires can narrow the band, for example a narrow write port from
+  the register file into the hub in place of its 576 parallel configuration
+  pins (run record "Relays on the adapters' configuration and status links").
+  That changes the RTL of the hub and the top after the freeze, and the outline
+  of both revisions with it.
+- The channels stand at the specification's 12 um. The one under the hub keeps
+  its rows for the repeaters of the wires along it. With every channel blocked,
+  the placement repair had nowhere to put repeaters over the 300 to 450 um to
+  adapters 2 and 3, and their configuration pins missed by up to 771 ps (run
+  record "Top: logic at the west end, 2.5:1, clear channels"). The channels
+  between the adapters hold no rows, and narrowing them would only widen the
+  west column.
 
 Pin groups and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -899,9 +1135,11 @@ Pin groups and channels
 Partition and die pins sit on every M5 track (48 nm) on the north and south
 edges, and on M4 on the west edges. Each adapter's hub link group has 522 pins,
 25 um, at the inner end of its north edge, with its configuration, status,
-clock, reset and scan pins (157) just beside it. With adapters 2 and 3 mirrored,
-the four link groups lie within about 300 um, and the hub's port groups stand
-straight above them, so the links cross the channel on M5 without a turn. Each
+clock, reset and test pins (149, scan enable included) just beside it. Its
+scan data pins stand on the south edge beside the transmit group. With
+adapters 2 and 3 mirrored, the four link groups lie within about 300 um, and the
+hub's port groups stand straight above them, so the links cross the channel on
+M5 without a turn. Each
 adapter's transport pins form two groups of 68 on the south edge, transmit under
 the egress channel and receive beside the reassembly column, and the die's
 transport pins stand straight under them, about 5 um below.
@@ -922,15 +1160,17 @@ Inside the hub
 ~~~~~~~~~~~~~~
 
 The eight SRAMs stand upright in one row along the hub's north side, in four
-pairs, one per port above that port's pin group. In each pair the downstream
-buffer (mirrored) faces the upstream buffer across a channel of about 11 um that
-holds their port's buffer logic. The fabric pins (521 signals) need 25 um of
-north edge with no macro under it, so the row leaves a gap of about 29 um at its
-centre, between ports 1 and 2, for them and for intake, route decode and merge.
-The south strip of about 10 um holds the port registers under the four pin
-groups, and the configuration, status, clock, reset and scan pins (628) are on
-the west edge. The wide horizontal buses run on M6 over the SRAM row and in the
-south strip.
+pairs, one per port above that port's pin group. In ports 0 and 3 the
+downstream buffer faces the upstream buffer across a channel of 10.8 um that
+holds their port's buffer logic. In ports 1 and 2 the upstream buffer faces the
+centre gap, and the downstream buffer faces a channel of 8.3 um of its own. The
+fabric pins (521 signals) need 25 um of north edge with no macro under it, so
+the row leaves a gap of about 29 um at its centre, between ports 1 and 2, for
+them and for intake, route decode and merge. The south strip of 14.2 um holds
+the port registers under the four pin groups. The configuration, status, clock,
+reset and test pins (620) are on the west edge, on every third track of M4 and
+M6, and the scan data pins stand on the north edge beside the fabric pins. The
+wide horizontal buses run on M6 over the SRAM row and in the south strip.
 
 Pin sides
 ~~~~~~~~~
