@@ -1273,9 +1273,15 @@ module pta_tb;
   // run 5: non-posted credits withheld on port 0; lost packets and grants recovered
   localparam int STARVE_BOUND = 400;
 
+  // requests that a port with no non-posted credits holds without stopping fab_dn:
+  // its tracker takes TRACKER_DEPTH - 3 and the hub's non-posted queue 8
+  localparam int WAITING_IN_TRACKER = pta_pkg::TRACKER_DEPTH - 3;
+  localparam int REQUEST_LIMIT = WAITING_IN_TRACKER + 8;
+
   task automatic test_starve();
     pta_tb_tlp movers [3];
     pta_tb_tlp tlp;
+    pta_tb_tlp held;
     int found;
     far[0].space[1] = 16'd0;
     far[2].space[0] = 16'd18;
@@ -1290,8 +1296,8 @@ module pta_tb;
     configure_all();
     far[0].hold_grant[1] = 1;
 
-    // 17 reads to port 0, then a write and a completion to port 0 and a completion to port 1
-    for (int index = 0; index < 17; index++)
+    // reads to port 0 up to the limit, then a write and a completion to port 0 and a completion to port 1
+    for (int index = 0; index < REQUEST_LIMIT; index++)
       fabric.send(memory_read(next_serial(), port_address(0, 32'(index) << 12), 1));
     movers[0] = memory_write(next_serial(), port_address(0, 32'h0010_0000), 16, 16'h0000, 1);
     movers[1] = completion(next_serial(), 16'h0000, device_id(0), 2);
@@ -1358,6 +1364,18 @@ module pta_tb;
       if (far[0].arrivals[arrival].tlp_class() == CLASS_NP)
         fail("a read reached port 0 with no non-posted credits");
 
+    // one read beyond the limit waits in the hub's intake and holds a write to port 3 behind it
+    fabric.send(memory_read(next_serial(), port_address(0, 32'(REQUEST_LIMIT) << 12), 1));
+    held = memory_write(next_serial(), port_address(3, 32'h0000_1000), 16, 16'h0000, 1);
+    fabric.send(held);
+    wait_cycles(STARVE_BOUND);
+    if (fab_dn_ready !== 1'b0)
+      fail($sformatf("fab_dn_ready high with %0d reads waiting for port 0 and a write behind them", REQUEST_LIMIT + 1));
+    foreach (far[3].arrivals[arrival])
+      if (far[3].arrivals[arrival].words == held.words)
+        fail($sformatf("a write to port 3 passed read %0d to port 0, beyond the limit of %0d", REQUEST_LIMIT + 1,
+                       REQUEST_LIMIT));
+
     // port 0 reports its blocked non-posted path with a debit total of 0; its far side then adds space
     for (int waited = 0; waited < 2 * DEBIT_REPORT_CYCLES; waited++) begin
       if (far[0].debit_received.size() > 0)
@@ -1371,6 +1389,12 @@ module pta_tb;
     far[0].hold_grant[1] = 0;
     far[0].add_credit(1, 32);
     drain(4 * DEBIT_REPORT_CYCLES, "starve");
+    found = 0;
+    foreach (far[3].arrivals[arrival])
+      if (far[3].arrivals[arrival].words == held.words)
+        found = 1;
+    if (found == 0)
+      fail("the write to port 3 held behind port 0's reads never arrived");
     if (far[2].debit_received.size() == 0 || far[2].debit_received[0] != 16'd18)
       fail("port 2: the lost packet's credits were not reported by a debit report of 18");
     if (far[3].debit_reports_sent == 0)
@@ -1395,17 +1419,26 @@ module pta_tb;
     debit_report_timing();
   endtask
 
-  // Port 2 has no request or completion credits, and its adapter takes nine TLPs of each
-  // class. The hub's descriptors then hold four reads, a completion, three reads and a
-  // completion, spaced so that they arrive in that order, and a posted write behind them
-  // must still leave at once.
+  // Port 2 has no request or completion credits. Its adapter takes WAITING_IN_TRACKER
+  // reads, and completions while at least five of its 28 slots are free. The hub's
+  // descriptors then hold four reads, a completion, three reads and a completion, spaced
+  // so that they arrive in that order, and a posted write behind them must still leave
+  // at once.
+  localparam int ADAPTER_SLOTS = 28;
+  localparam int WAITING_COMPLETIONS = (ADAPTER_SLOTS - 4 - WAITING_IN_TRACKER < WAITING_IN_TRACKER)
+                                     ? ADAPTER_SLOTS - 4 - WAITING_IN_TRACKER : WAITING_IN_TRACKER;
+
   task automatic posted_past_waiting();
     pta_tb_tlp write;
     int found;
+    int first_reads;
+    int completions_end;
+    first_reads = WAITING_IN_TRACKER + 4;
+    completions_end = first_reads + WAITING_COMPLETIONS + 1;
     far[2].hold_grant[1] = 1;
     far[2].hold_grant[2] = 1;
-    for (int index = 0; index < 27; index++) begin
-      if (index < 13 || (index > 22 && index < 26))
+    for (int index = 0; index < completions_end + 4; index++) begin
+      if (index < first_reads || (index >= completions_end && index < completions_end + 3))
         fabric.send(memory_read(next_serial(), port_address(2, 32'(index) << 12), 1));
       else
         fabric.send(completion(next_serial(), 16'h0000, device_id(2), 1));
@@ -2251,6 +2284,11 @@ module pta_tb;
     expect_clean_adapter(2, "flush with paths kept");
   endtask
 
+  // One more TLP of a class than the adapter and the hub's queue can hold would wait in
+  // the hub's intake and be answered as unmatched once the port is disabled, so a
+  // smaller tracker gets fewer rounds.
+  localparam int FLUSH_ROUNDS = (WAITING_IN_TRACKER - 1 < 8) ? WAITING_IN_TRACKER - 1 : 8;
+
   task automatic test_flush();
     int hub_urs;
     int adapter_urs;
@@ -2266,7 +2304,7 @@ module pta_tb;
       far[1].link_up = 0;
       for (int path = 0; path < 3; path++)
         far[1].hold_grant[path] = 1;
-      queue_for_port1(8);
+      queue_for_port1(FLUSH_ROUNDS);
       wait_cycles(700);
       owe_or_refuse(1);
       hub_urs = board.arrived_up[STREAM_HUB_UR];

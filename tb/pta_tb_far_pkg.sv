@@ -81,6 +81,7 @@ package pta_tb_far_pkg;
     bit assembling[3];
     logic [15:0] rx_seq[3];
     logic [15:0] counted[3];
+    logic [15:0] added[3];
     logic [15:0] freed[3];
     logic [15:0] granted[3];
     int held_cost[3];
@@ -219,6 +220,7 @@ package pta_tb_far_pkg;
         assembling[path] = 0;
         rx_seq[path] = 16'd0;
         counted[path] = 16'd0;
+        added[path] = 16'd0;
         freed[path] = 16'd0;
         granted[path] = 16'd0;
         held_cost[path] = 0;
@@ -250,11 +252,14 @@ package pta_tb_far_pkg;
       drop_cycles.push_back(cycles);
     endfunction
 
-    // the buffer grows: more credits for the adapter, sent as freed space
+    // the buffer grows: more credits for the adapter, sent as freed space. The lines
+    // are counted as if received and freed, and a debit report leaves them out, since
+    // it can cross the grant that carries them.
     function void add_credit(int path, int lines);
       space[path] = space[path] + 16'(lines);
       freed[path] = freed[path] + 16'(lines);
       counted[path] = counted[path] + 16'(lines);
+      added[path] = added[path] + 16'(lines);
     endfunction
 
     // transmit side
@@ -326,6 +331,7 @@ package pta_tb_far_pkg;
       tx_blocked[path] = 0;
       rx_seq[path] = 16'd0;
       counted[path] = 16'd0;
+      added[path] = 16'd0;
       freed[path] = 16'd0;
       granted[path] = 16'd0;
       held_cost[path] = 0;
@@ -628,10 +634,10 @@ package pta_tb_far_pkg;
           debit_received.push_back(payload[15:0]);
           debit_path.push_back(index);
           debit_cycle.push_back(cycle);
-          difference = payload[15:0] - counted[index];
+          difference = payload[15:0] - (counted[index] - added[index]);
           if (difference[15])
             fail($sformatf("%s: debit report %0d on path %0d below the %0d credits received", name(),
-                           payload[15:0], index + 1, counted[index]));
+                           payload[15:0], index + 1, 16'(counted[index] - added[index])));
           counted[index] = counted[index] + difference;
           freed[index] = freed[index] + difference;
           grant_due[index] = !hold_grant[index];
