@@ -567,17 +567,44 @@ DW     bits     value
 Outstanding non-posted requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fabric must keep at most 16 non-posted requests outstanding to each port,
-counted from the beat that delivers the request on ``fab_dn`` to the last beat of
-its final completion on ``fab_up``. A request answered by the hub's UR source does
-not count, and neither does one that the fabric has ended by its completion
-timeout. The adapter's ``dn_ready`` for a class falls when fewer than four
-tracker entries of the class are free, so the tracker (``TRACKER_DEPTH``, 12
-entries per class as built) fills to at least nine requests of a blocked path
-before it stops taking them. With the hub's non-posted queue for the port (8 requests) that makes 17,
-so the requests of a port whose non-posted path is blocked never stop ``fab_dn``
-for traffic to other ports or of other classes. The fabric's limit holds for any
-``TRACKER_DEPTH`` from 11 up.
+The fabric must keep at most ``TRACKER_DEPTH`` + 5 non-posted requests
+outstanding to each port (17 as built), counted from the beat that delivers the
+request on ``fab_dn`` to the last beat of its final completion on ``fab_up``. A
+request answered by the hub's UR source does not count, and neither does one
+that the fabric has ended by its completion timeout.
+
+The limit is the number of requests that a port whose non-posted path gets no
+credits can hold without stopping ``fab_dn``. The adapter's ``dn_ready`` for a
+class falls when fewer than four tracker entries of the class are free, and the
+hub starts a TLP of a class only on a ``dn_ready`` that has answered the previous
+one, so the tracker takes ``TRACKER_DEPTH`` - 3 requests of a blocked path. The
+hub's non-posted queue for the port holds 8 more. The next request waits in the
+hub's intake, and every TLP behind it on ``fab_dn`` waits too, whatever its port
+and class, until a request of that port leaves the adapter. ``fab_dn_ready``
+falls once two more beats have been taken behind it.
+
+=================  =======  =========  =====  =============================
+``TRACKER_DEPTH``  tracker  hub queue  limit  request that stops ``fab_dn``
+=================  =======  =========  =====  =============================
+8                  5        8          13     14th
+12 (as built)      9        8          17     18th
+20                 17       8          25     26th
+=================  =======  =========  =====  =============================
+
+The tracker's share also needs free egress slots. The adapter has 28, shared by
+all classes, and takes a request only while at least six are free, and a posted
+TLP or a completion while at least five are. The limit therefore holds while no
+more than 26 - ``TRACKER_DEPTH`` TLPs of the port's other classes (14 as built)
+wait in the adapter. Posted TLPs and completions that wait there for their own
+credits lower it for as long as they wait.
+
+The same slot rule bounds the depth at which posted TLPs still pass. A port whose
+requests and completions both get no credits holds up to ``TRACKER_DEPTH`` - 3
+of each, and completions stop only when four slots are left. From a depth of 15
+up, the two classes together reach that point, one slot short of what a posted
+TLP needs, and posted TLPs to the port then wait behind the requests and
+completions, which the ordering rules forbid. The adapter keeps those rules at
+depths from 8 to 14 only.
 
 Transport packets
 -----------------
