@@ -199,6 +199,17 @@ route-$(1): place-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call route_rule,$(level))))
 
+# The stages after routing again, on a routed database that another build
+# left in this one: the final report and the GDS merge, with the partitions'
+# views and layouts that this build holds.
+define refinish_rule
+.PHONY: refinish-$(1)
+refinish-$(1):
+	rm -f $(call flow_results,$(1))/6_final.* $(call flow_results,$(1))/6_1_merged.gds
+	$(call flow_make,$(1)) do-6_final.sdc do-6_report do-gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call refinish_rule,$(level))))
+
 # partition abstracts for the top: the LEF and a timing view per corner, each
 # corner in a session of its own
 define abstract_rule
