@@ -65,4 +65,33 @@ final-outline-all:
 	done; \
 	exit $$status
 
-.PHONY: final-route final-outline final-outline-all
+# The final revision's adapter, laid out again with its views for the top.
+final-adapter: final-rtl
+	$(MAKE) abstract-pta_adapter RTL_ROOT=$(FINAL_DIR)/rtl FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final
+
+# The hub is the same design in both revisions. Built from the patched copy,
+# its netlist and its routed netlist must equal the base hub's.
+final-hub: final-rtl
+	$(MAKE) abstract-pta_hub RTL_ROOT=$(FINAL_DIR)/rtl FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final
+	$(MAKE) route-pta_hub
+	cmp $(FLOW_BUILD)/pta_hub/synth/synth.v $(FINAL_FLOW_BUILD)/pta_hub/synth/synth.v
+	cmp $(FLOW_BUILD)/pta_hub/results/asap7/pta_hub/base/6_final.v \
+	  $(FINAL_FLOW_BUILD)/pta_hub/results/asap7/pta_hub/final/6_final.v
+	@echo "pta_hub: the final revision's netlists equal the base's"
+
+# The final top is the base top's routed database, finished again with the
+# final adapters' views and layouts: its netlist, placement and routes are
+# the base top's, and only the final report and the GDS merge are new.
+FINAL_TOP := $(FINAL_FLOW_BUILD)/pta_top
+BASE_TOP_RESULTS = $(FLOW_BUILD)/pta_top/results/asap7/pta_top/base
+final-top: final-adapter final-hub
+	$(MAKE) route-pta_top
+	rm -rf $(FINAL_TOP)
+	mkdir -p $(FINAL_TOP)/synth $(FINAL_TOP)/results/asap7/pta_top/final
+	cp -p $(FLOW_BUILD)/pta_top/floorplan.mk $(FLOW_BUILD)/pta_top/floorplan.tcl $(FINAL_TOP)/
+	cp -p $(FLOW_BUILD)/pta_top/synth/synth.v $(FINAL_TOP)/synth/
+	find $(BASE_TOP_RESULTS) -maxdepth 1 -type f ! -name '6_final.*' ! -name '6_1_merged.*' \
+	  -exec cp -p {} $(FINAL_TOP)/results/asap7/pta_top/final/ \;
+	$(MAKE) refinish-pta_top FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final
+
+.PHONY: final-route final-outline final-outline-all final-adapter final-hub final-top
