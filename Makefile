@@ -5,6 +5,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include eco/final.mk
 include model/model.mk
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -19,6 +20,7 @@ help:
 	@echo "make model-test   reference model self-test"
 	@echo "make ci           the checks that run on every landing"
 	@echo "make flow-all     synthesis and placement of every level, with the partitions' abstracts"
+	@echo "make handoff      hand-off views of both revisions in build/handoff/REV/, listed in its MANIFEST.csv"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module pta_top $(pta_top_RTL) $(SIM_MODELS)
