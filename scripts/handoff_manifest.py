@@ -26,10 +26,11 @@ def git_commit():
     root = Path(__file__).resolve().parent.parent
     commit = subprocess.run(["git", "rev-parse", "HEAD"], cwd=root, capture_output=True,
                             text=True, check=True).stdout.strip()
-    # the sources that make the views; other files change under other work
+    # the files that make the views
     changed = subprocess.run(
-        ["git", "status", "--porcelain", "--untracked-files=no", "--", "constraints", "flow",
-         "tools/handoff.mk", "scripts/handoff_manifest.py"],
+        ["git", "status", "--porcelain", "--untracked-files=no", "--", "constraints",
+         "flow/handoff_timing.tcl", "flow/handoff_sdc.tcl", "tools/handoff.mk",
+         "scripts/handoff_manifest.py"],
         cwd=root, capture_output=True, text=True, check=True).stdout.strip()
     return commit + ("+modified" if changed else "")
 
