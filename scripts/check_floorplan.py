@@ -521,9 +521,14 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("def_file", help="placed DEF of the level")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as the partitions' abstracts")
+    parser.add_argument("--utilization", type=float, help="target in place of the level's, such as 0.55 for the final adapter")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF: chains are not traced, since the clock tree splits the clock net")
     args = parser.parse_args()
 
-    spec = LEVELS[args.level]
+    spec = dict(LEVELS[args.level])
+    if args.utilization is not None:
+        spec["utilization"] = args.utilization
     lefs = [PLATFORM / "lef" / name for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
                                                  "fakeram_256x64.lef", "fakeram7_64x256.lef")]
     pins = defaultdict(dict)
@@ -543,7 +548,10 @@ def main():
         check_keepout(design, sizes, result)
         check_alignment(design, sizes, pins, result)
         check_top_band(design, sizes, boxes, result)
-    check_chains(design, spec, result)
+    if args.routed:
+        print("     chains not traced on a routed DEF (the scan shift simulation runs them)")
+    else:
+        check_chains(design, spec, result)
 
     print(f"{args.level}: {result.failed} checks failed")
     sys.exit(1 if result.failed else 0)
