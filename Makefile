@@ -68,33 +68,77 @@ ci: lint model-test four-state
 	$(MAKE) -j 4 ci-function ci-place
 	$(MAKE) ci-equiv ci-floorplan ci-early
 
-# Every level from the checkout to GDS, the sign-off command on each, then the
-# project's own checks. The two partitions' runs go side by side (each takes
-# about 90 minutes and under half of the machine's memory); the top's follows,
-# since it reads their verdicts and powers. Every step runs, and the target
-# fails if any of them failed.
-final_netlist = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/6_final.v
+# Every level of both revisions from the checkout to GDS, the sign-off
+# command on each, then the project's own checks for each revision. The three
+# partition runs (base adapter, hub, final adapter) go side by side at four
+# threads each, about 90 minutes and under a third of the machine's memory
+# apiece. The two tops follow one after the other, since each reads its
+# partitions' verdicts and powers and takes about 35 GB. Every step runs, and
+# the target fails if any of them failed.
 SIGNOFF_FLAGS ?= --record
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) -D rev=$(REV) $(SIGNOFF_FLAGS) --out build/signoff/$(1)-$(REV)
+SIGNOFF_TOP_CORES ?= 12
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out build/signoff/$(3) > build/signoff/$(3).log 2>&1
+SIGNOFF_RUNS := pta_adapter-base pta_hub-base pta_adapter-final pta_top-base pta_top-final
 
-.PHONY: signoff
+FINAL_RESULTS = $(FINAL_FLOW_BUILD)/$(1)/results/asap7/$(1)/final
+BASE_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+.PHONY: signoff signoff-layouts signoff-runs signoff-checks-base signoff-checks-final
 signoff:
+	status=0; \
+	$(MAKE) signoff-layouts || exit 1; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) signoff-checks-base || status=1; \
+	$(MAKE) signoff-checks-final || status=1; \
+	exit $$status
+
+signoff-layouts:
 	$(MAKE) -j 2 abstract-pta_adapter abstract-pta_hub
 	$(MAKE) route-pta_top
+	$(MAKE) final-top
+
+signoff-runs:
 	mkdir -p build/signoff
 	status=0; \
-	$(call signoff_run,pta_adapter) > build/signoff/pta_adapter-$(REV).log 2>&1 & adapter=$$!; \
-	$(call signoff_run,pta_hub) > build/signoff/pta_hub-$(REV).log 2>&1 & hub=$$!; \
+	$(call signoff_run,pta_adapter,$(SIGNOFF_CORES),pta_adapter-base) & adapter=$$!; \
+	$(call signoff_run,pta_hub,$(SIGNOFF_CORES),pta_hub-base) & hub=$$!; \
+	$(call signoff_run,pta_adapter-final,$(SIGNOFF_CORES),pta_adapter-final) & final=$$!; \
 	wait $$adapter || status=1; \
 	wait $$hub || status=1; \
-	tail -n 1 build/signoff/pta_adapter-$(REV).log build/signoff/pta_hub-$(REV).log; \
-	$(call signoff_run,pta_top) || status=1; \
-	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/results/asap7/$(level)/$(FLOW_VARIANT)/6_final.def) || status=1; \
-	for level in pta_adapter pta_hub; do \
-	  $(PYTHON) scripts/scan_shift.py $(call final_netlist,$$level) --out build/checks/scan_shift/$$level || status=1; \
+	wait $$final || status=1; \
+	$(call signoff_run,pta_top,$(SIGNOFF_TOP_CORES),pta_top-base) || status=1; \
+	$(call signoff_run,pta_top-final,$(SIGNOFF_TOP_CORES),pta_top-final) || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  tail -n 1 build/signoff/$$run.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff/$$run.log || status=1; \
 	done; \
-	$(PYTHON) scripts/scan_shift.py $(call final_netlist,pta_top) --out build/checks/scan_shift/pta_top \
-	  --link $(call final_netlist,pta_adapter) --link $(call final_netlist,pta_hub) || status=1; \
-	scripts/flat_timing.sh || status=1; \
-	$(MAKE) four-state || status=1; \
+	exit $$status
+
+signoff-checks-base:
+	status=0; \
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),$(call BASE_RESULTS,$(level))/6_final.def) || status=1; \
+	for level in pta_adapter pta_hub; do \
+	  $(PYTHON) scripts/scan_shift.py $(call BASE_RESULTS,$$level)/6_final.v --out build/checks/scan_shift/$$level-base || status=1; \
+	done; \
+	$(PYTHON) scripts/scan_shift.py $(call BASE_RESULTS,pta_top)/6_final.v --out build/checks/scan_shift/pta_top-base \
+	  --link $(call BASE_RESULTS,pta_adapter)/6_final.v --link $(call BASE_RESULTS,pta_hub)/6_final.v || status=1; \
+	FLAT_OUT=build/checks/flat_timing/base scripts/flat_timing.sh \
+	  build/signoff/pta_top-base build/signoff/pta_adapter-base build/signoff/pta_hub-base || status=1; \
+	FOUR_STATE_OUT=build/checks/four_state/base $(MAKE) four-state || status=1; \
+	exit $$status
+
+# The final top's netlist and routes are the base top's, so its scan shift
+# links the base top's netlist with the final adapters'. The hub is signed
+# off by its base run.
+signoff-checks-final:
+	status=0; \
+	$(MAKE) final-outline-all || status=1; \
+	$(PYTHON) scripts/check_floorplan.py pta_adapter $(call FINAL_RESULTS,pta_adapter)/6_final.def --routed --utilization 0.55 || status=1; \
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),$(call FINAL_RESULTS,$(level))/6_final.def) || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(call FINAL_RESULTS,pta_adapter)/6_final.v --out build/checks/scan_shift/pta_adapter-final || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(call FINAL_RESULTS,pta_top)/6_final.v --out build/checks/scan_shift/pta_top-final \
+	  --link $(call FINAL_RESULTS,pta_adapter)/6_final.v --link $(call FINAL_RESULTS,pta_hub)/6_final.v || status=1; \
+	FLAT_OUT=build/checks/flat_timing/final scripts/flat_timing.sh \
+	  build/signoff/pta_top-final build/signoff/pta_adapter-final build/signoff/pta_hub-base || status=1; \
+	FOUR_STATE_OUT=build/checks/four_state/final SIMULATOR="$(POPPY) sim --threads 2" scripts/four_state_reset.sh $(FINAL_DIR) || status=1; \
 	exit $$status
