@@ -48,6 +48,115 @@ buffer tree and one gate, so theirs are the longest input arcs in the Liberty
 views. Timing figures that rest on the SRAMs' typical-only views carry a 10%
 derate and are estimates.
 
+``make handoff`` builds the views of both revisions into ``build/handoff/base/``
+and ``build/handoff/final/`` from each revision's routed databases and sign-off
+runs. Nothing of it is committed. Each run makes the revision's folder afresh, so
+no earlier file can stand in for a view that can no longer be made, and fails
+with a non-zero exit if any view is missing or empty.
+
+===================== ======= ===================================================
+file                  view    made from
+===================== ======= ===================================================
+``LEVEL.gds``         GDS     the level's final GDS from the flow; that of
+                              ``pta_top`` holds the partitions' layouts merged in
+``LEVEL.v``           netlist the level's final netlist from the flow, with the
+                              scan chains stitched, as signed off
+``LEVEL.lef``         LEF     ``pta_top``: written from its routed database;
+                              a partition: the abstract that the top was built
+                              and signed off with, whose supply pins are cut
+                              into pieces at the top's strap pitch
+``LEVEL_CORNER.lib``  Liberty written from the routed database, in a session of
+                              its own for each corner
+``LEVEL_CORNER.spef`` SPEF    the extraction of the level's sign-off run
+``LEVEL_MODE.sdc``    SDC     the level's constraints, read in that mode on the
+                              routed database and written out flat
+``MANIFEST.csv``              every file above, with its size and checksum
+===================== ======= ===================================================
+
+LEVEL is ``pta_top``, ``pta_hub`` or ``pta_adapter``, CORNER is ``ss``, ``tt`` or
+``ff`` (sign-off's SS, TT and FF) and MODE is ``func`` or ``shift``.
+
+Each Liberty view is written with one corner's cells and parasitics loaded,
+because a session with several corners gives the fast view the slow corner's
+clock-to-output delays. The constraints are read without their
+``set_driving_cell`` lines, since the model would otherwise count the driving
+buffer into every arc from an input, and without a mode, so that the scan
+controls are free and a view holds the shift arcs as well as the functional ones,
+at the functional periods. The top's views are timed with the partitions' views
+of the same revision and corner. Path exceptions with ``-through`` or ``-to`` are
+not carried into a model. At the top these are the bounds between ``clk`` and
+``pclk``, which lie between registers inside the macro, so no port arc depends on
+them.
+
+The SPEF files are copied from each level's sign-off extraction. ASAP7 has one set
+of extraction rules, so the three corners' files are identical and the corners
+differ only in the cells' Liberty.
+
+The SDC files are written by the timer once the constraints have been read on the
+routed database at SS with clocks propagated. Their port delays count from a named
+register clock pin near the mean clock arrival (``-reference_pin``), as at
+sign-off. Times are in ps and capacitances in fF, the units of the Liberty files.
+In a partition the register named can differ from sign-off's choice among
+registers of equal arrival (in the adapter both read 216.9 ps at SS), which leaves
+every budget as it was.
+
+The SRAMs (``fakeram_256x64`` and ``fakeram7_64x256``) are the platform's abstract
+memories and have no layout. They stand in each GDS as empty cells of their own
+name, and the chip's merge must supply the memories' layout.
+
+The manifest has one row a file:
+
+================ ===============================================================
+column           contents
+================ ===============================================================
+file             name in the revision's folder
+revision         ``base`` or ``final``
+level            ``pta_top``, ``pta_hub`` or ``pta_adapter``
+view             ``gds``, ``netlist``, ``lef``, ``liberty``, ``spef`` or ``sdc``
+corner, mode     the view's corner or mode, where it has one
+bytes, sha256    size and SHA-256 checksum
+source           the file copied, or the script and database that wrote it
+database         the flow's results folder that holds the level's routed database
+signoff_run      the sign-off run that judged that database
+verdict          that run's verdict
+commit           the project's commit, marked ``+modified`` where the constraints
+                 or the hand-off scripts differ from it
+================ ===============================================================
+
+Each revision takes its levels from these builds and sign-off runs, which are
+variables of the make rules:
+
+=========== ================================= =================================
+level       base                              final
+=========== ================================= =================================
+pta_adapter ``build/flow``, variant base,     ``build/flow-final``, variant
+            run ``pta_adapter-base``          final, run ``pta_adapter-final``
+pta_hub     ``build/flow``, variant base,     as base
+            run ``pta_hub-base``
+pta_top     ``build/flow``, variant base,     ``build/flow-final``, variant
+            run ``pta_top-base``              final, run ``pta_top-final``
+=========== ================================= =================================
+
+Besides a missing or empty view, the target fails when a level's sign-off run has
+no report, when that run recorded another final DEF or GDS than the one handed
+over, when the top's run read another partition GDS or LEF than the one handed
+over, and when a partition's cell in the top's GDS differs from that partition's
+own GDS in its shapes per layer, its instances or its box. A verdict other than
+PASS is written into the manifest and does not stop the target, because a
+revision that is not signed off is still handed over from its best routed
+database.
+
+At commit b437b06 ``make handoff`` made all 33 views of the base revision in about
+25 s, from the sign-off runs of ``make signoff`` at a61d99e, each of which gave
+SIGNOFF PASS. It failed on the final revision, of which it made 13 views: the
+final adapter's GDS and netlist and the hub's eleven. The final adapter's abstract
+and sign-off run and the whole final top did not exist yet, so its other nine
+views and all eleven of the top's are missing. The final adapter's timing views
+and constraints were made once, from a sign-off run of its extraction alone, to
+try the rules. The target was seen to fail with every sign-off run pointed at an
+empty folder, with one timing view emptied, and with the final adapter's GDS given
+in place of the base adapter's.
+
 Clocks
 ------
 
@@ -197,3 +306,148 @@ completion. Unused adapters can be stopped by clearing their CLOCK_EN bits.
 Disabling, flushing, stopping and restarting a port, the rule for enabling both
 ends of a link again, and the known limitation on stopping every port while a
 broadcast message waits are described in the interface specification.
+
+Integration with the views
+--------------------------
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+The LEF of ``pta_top`` gives the outline as 581.904 x 232.740 um. Its signal pins
+lie on three edges, as the base revision's LEF has them:
+
+====== ====== ===== ============================================================
+edge   layer  pins  ports
+====== ====== ===== ============================================================
+south  M5     576   ``tpN_tx_*`` and ``tpN_rx_*`` under adapter N (68 each way),
+                    with ``scan_in`` and ``scan_out`` [4*N+3:4*N] beside them
+north  M5     529   ``fab_dn_*`` (259) and ``fab_up_*`` (262) above the hub,
+                    with ``scan_in`` and ``scan_out`` [19:16]
+west   M4     96    ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``apb_*`` (86),
+                    ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+                    [21:20]
+east   none
+====== ====== ===== ============================================================
+
+The top's SDC files hold the port budgets, driver and load given under Port timing.
+The partitions' budgets matter only for flat timing inside the macro. In ``func``
+they are:
+
+=========== ================================================================= ======== ========
+level       ports                                                             input    output
+=========== ================================================================= ======== ========
+pta_adapter ``tp_tx_ready``, ``tp_rx_valid``, ``tp_rx_sop*``, ``tp_rx_data*`` 345 ps
+pta_adapter ``tp_tx_valid``, ``tp_tx_sop*``, ``tp_tx_data*``, ``tp_rx_ready``          380 ps
+pta_adapter ``rst_n``, ``up_ready*``, ``cfg_*``                               488.8 ps
+pta_adapter ``dn_ready*``, ``up_valid``, ``up_data*``, ``up_last``, ``sts_*``          488.8 ps
+pta_adapter ``dn_valid``, ``dn_data*``, ``dn_last``                           622.2 ps
+pta_hub     ``fab_*``                                                         505 ps   470 ps
+pta_hub     ``rst_n``, ``pN_dn_ready*``, ``pN_up_valid``, ``pN_up_data*``,    488.8 ps
+            ``pN_up_last``, ``cfg_*``
+pta_hub     ``pN_up_ready*``, ``sts_*``                                                488.8 ps
+pta_hub     ``pN_dn_valid``, ``pN_dn_data*``, ``pN_dn_last``                           355.5 ps
+both        ``scan_in*``, ``scan_en``, ``test_mode``                          222.2 ps
+both        ``scan_out*``                                                              222.2 ps
+=========== ================================================================= ======== ========
+
+The hub's fabric inputs carry 35 ps more than its outputs for the top's clock
+skew against the hub at SS. In ``shift`` every budget follows the 10 ns period.
+
+Keep-out for the reference PLL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out is the square from (543.114, 193.950) to (581.904, 232.740) um,
+38.790 um on a side. In the top's database it is a hard placement blockage with
+routing obstructions on M1 to M9 and Pad, and no cell, wire or supply strap lies
+in it, since the M9 straps of the columns under it end at y = 192.950 um. The LEF
+cuts every layer's obstruction around the square, so the chip's tools see it free
+and the reference PLL is placed in it. Its wires leave the square across the
+macro's north or east edge, because the macro is obstructed on every layer around
+it.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on M9, 58 straps each, 1.6 um wide at a 10 um pitch
+with the two rails interleaved. The chip feeds them from bumps 50 um apart on each
+rail, each a 16 um pad over the straps under it, at the points that the top's
+sign-off configuration lists as supply sources. Bumps at other points need a new
+analysis of the top. The sign-off runs of ``make signoff`` at a61d99e read these
+static drops on the worst rail:
+
+=========== ======= ===================
+level       limit   drop
+=========== ======= ===================
+pta_adapter 1%      0.86% (5.4 mV)
+pta_hub     1%      0.59% (3.7 mV)
+pta_top     2%      0.65% (4.1 mV)
+=========== ======= ===================
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk`` and ``pclk`` are the only clocks, each defined on its own port. The
+Liberty view of ``pta_top`` gives their insertion delays as clock tree paths, at
+SS with the fastest input slew 484 to 553 ps for ``clk`` and 148 to 157 ps for
+``pclk`` (base revision, commit b437b06). The chip balances its tree against these
+figures.
+
+``rst_n`` and ``presetn`` have no hold check and a maximum delay of one ``clk``
+period from the pin, counted without clock latency, because they reach only the
+clear pins of the reset synchronizers. No view carries the minimum low times given
+under Resets, so the chip's reset logic must meet them by design.
+
+Scan and test controls
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``func`` SDC holds ``scan_en`` and ``test_mode`` at 0 by case analysis. The
+``shift`` SDC holds both at 1, runs both clocks at 10 ns and gives every port 4 ns
+each way. ``test_mode`` must stay high through the whole scan test, since it keeps
+every clock gate open. The chains, counted in the hand-off netlists at commit
+b437b06 from each ``scan_out`` back to its ``scan_in``, hold these flops:
+
+============= ============= ===================== ====================
+chains        ``scan_in``   base                  final
+============= ============= ===================== ====================
+adapter N     [4*N+3:4*N]   1,430 each            1,478 each
+hub           [19:16]       1,324, 1,324, 1,324   unchanged
+                            and 1,323
+top, clk      [20]          4,313                 unchanged
+top, pclk     [21]          98                    unchanged
+============= ============= ===================== ====================
+
+A load of the longest chain takes 4,313 shift cycles, 43.1 us at 100 MHz. The scan
+flops have only an inverted output, so the data invert from flop to flop, and
+pattern generation takes the order and polarity of each chain from the netlist.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The top routes signals up to M7 and its partitions up to M6. M8 and M9 carry only
+the power mesh. The LEF of ``pta_top`` obstructs M1 to M9 over the
+whole outline outside the keep-out, so the chip routes no wire over the macro and
+meets its signal pins at the edges on M4 and M5.
+
+Differences between the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two revisions differ only in the adapters' netlists and layouts. The outline,
+pins, supply pins, partition places and SRAM places are the base revision's, which
+the outline comparison checks, so either revision drops into the same place. The
+final top is the base top's routed database finished again with the final
+adapters' views and layouts, so its own netlist and wires are the base top's.
+
+=========== ==================== ========== =================================
+view        pta_adapter          pta_hub    pta_top
+=========== ==================== ========== =================================
+GDS         changed              the same   changed in the merged adapters
+netlist     changed              the same   the same
+LEF         the same outline,    the same   the same
+            pins and supply pins
+Liberty     changed              the same   changed where arcs pass through
+                                            the adapters
+SPEF        changed              the same   the same
+SDC         changed in the       the same   the same
+            instances that the
+            exceptions name
+=========== ==================== ========== =================================
