@@ -25,16 +25,35 @@ help:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module pta_top $(pta_top_RTL) $(SIM_MODELS)
 
-# lock, design description, testbench, mutants and coverage at every level, side by side
+# Signoff builds the bench again for each of bench, coverage and mutants, one
+# build after another, and nearly all of a build is one compile of the
+# testbench, which -j does not shorten. So each check of each level runs in a
+# session of its own, at one thread.
+CI_FUNCTION_CORES := 1
+ci_only_bench := lock,design,bench
+ci_only_coverage := coverage
+ci_only_mutants := mutants
+
+define ci_function_rule
+.PHONY: ci-$(2)-$(1)
+ci-$(2)-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(CI_FUNCTION_CORES) -D rev=$$(REV) \
+	  --only $$(ci_only_$(2)) --out $$(SIGNOFF_OUT)/$(1)-$(2)
+endef
+$(foreach level,$(LEVELS),$(foreach check,bench coverage mutants,$(eval $(call ci_function_rule,$(level),$(check)))))
+
+# the final revision's adapter, on the copy that final-rtl patches
+ci-bench-final: final-rtl
+	$(SIGNOFF) run signoff/pta_adapter-final.toml -j $(CI_FUNCTION_CORES) \
+	  --only lock,design,bench --out $(SIGNOFF_OUT)/pta_adapter-final-bench
+
 CI_FUNCTION := $(addprefix ci-function-,$(LEVELS))
+$(CI_FUNCTION): ci-function-%: ci-bench-% ci-coverage-% ci-mutants-%
+ci-function: $(CI_FUNCTION) ci-bench-final
 
-$(CI_FUNCTION): ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) -D rev=$(REV) \
-	  --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$*
+CI_EARLY := $(addprefix ci-early-,$(LEVELS))
 
-ci-function: $(CI_FUNCTION)
-
-.PHONY: help lint ci ci-function $(CI_FUNCTION) ci-early ci-place ci-equiv ci-floorplan
+.PHONY: help lint ci ci-function $(CI_FUNCTION) ci-bench-final ci-early $(CI_EARLY) ci-place ci-equiv ci-floorplan
 
 # flow through placement, with its own checks, on the adapter; the hub and the
 # top follow so that every level gets its early sign-off run on a placed DEF
@@ -42,13 +61,18 @@ ci-function: $(CI_FUNCTION)
 placed_def = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/3_place.def
 placed_odb = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/3_place.odb
 
+# the two partitions are laid out side by side
+CI_FLOW_THREADS := 3
+
 ci-place:
-	$(MAKE) checks-pta_adapter report-pta_adapter
-	$(MAKE) flow-all
-	$(MAKE) checks-pta_hub report-pta_hub checks-pta_top
+	$(MAKE) checks-pta_adapter report-pta_adapter FLOW_THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) -j 2 flow-all FLOW_THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) checks-pta_hub report-pta_hub checks-pta_top FLOW_THREADS=$(CI_FLOW_THREADS)
+
+CI_EQUIV_THREADS := 4
 
 ci-equiv:
-	$(MAKE) equiv-pta_adapter NETLIST=$(call placed_odb,pta_adapter)
+	$(MAKE) equiv-pta_adapter NETLIST=$(call placed_odb,pta_adapter) EQUIV_THREADS=$(CI_EQUIV_THREADS)
 
 ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py pta_adapter $(call placed_def,pta_adapter)
@@ -56,17 +80,27 @@ ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py pta_top $(call placed_def,pta_top) \
 	  --lef $(FLOW_BUILD)/pta_adapter/views/pta_adapter.lef --lef $(FLOW_BUILD)/pta_hub/views/pta_hub.lef
 
-ci-early:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) -D rev=$(REV) \
-	    --early $(FLOW_BUILD)/$$level/results/asap7/$$level/$(FLOW_VARIANT)/3_place.def \
-	    --out $(SIGNOFF_OUT)/$$level.early || exit 1; \
-	done
+CI_EARLY_CORES := 2
 
-# the benches and the flow are independent, so they run side by side
+$(CI_EARLY): ci-early-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_EARLY_CORES) -D rev=$(REV) \
+	  --early $(call placed_def,$*) --out $(SIGNOFF_OUT)/$*.early
+
+ci-early: $(CI_EARLY)
+
+# Ten threads at any time. The benches and coverage of every level and the
+# final adapter's bench start beside the three mutant runs, and the flow then
+# takes the seven threads that they free while the mutant runs go on. Every
+# part runs, and ci fails if any of them failed.
 ci: lint model-test four-state
-	$(MAKE) -j 4 ci-function ci-place
-	$(MAKE) ci-equiv ci-floorplan ci-early
+	status=0; \
+	$(MAKE) -j 3 -O -k $(addprefix ci-mutants-,$(LEVELS)) & mutants=$$!; \
+	$(MAKE) -j 7 -O -k $(foreach level,$(LEVELS),ci-bench-$(level) ci-coverage-$(level)) ci-bench-final || status=1; \
+	$(MAKE) ci-place || status=1; \
+	$(MAKE) -k ci-equiv ci-floorplan || status=1; \
+	$(MAKE) -j 3 -O -k ci-early || status=1; \
+	wait $$mutants || status=1; \
+	exit $$status
 
 # Every level of both revisions from the checkout to GDS, the sign-off
 # command on each, then the project's own checks for each revision. The three
