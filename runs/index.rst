@@ -34,6 +34,7 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 011 pta_adapter routed        +15.7    0        +13.9     14             0         4,665 um2        a61d99e
 011 pta_hub     routed        +16.1    0        +9.2      1,302          0         4,679 um2        a61d99e
 011 pta_top     routed        +9.4     0        +7.2      19             0         3,030 um2        a61d99e
+012 pta_top     RTL bench     not run  not run  not run   not run        not run   not run          792d6b2
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -48,3 +49,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 009-final-revision-placed
 - 010-top-clock-tree
 - 011-fabric-skew-and-repair-margin
+- 012-tracker-depth-range
