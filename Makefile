@@ -28,8 +28,12 @@ lint:
 # Signoff builds the bench again for each of bench, coverage and mutants, one
 # build after another, and nearly all of a build is one compile of the
 # testbench, which -j does not shorten. So each check of each level runs in a
-# session of its own, at one thread.
+# session of its own, at one thread. A mutant run gets more threads for the
+# proofs and runs that follow its build, the top's most.
 CI_FUNCTION_CORES := 1
+ci_cores_mutants_pta_adapter := 2
+ci_cores_mutants_pta_hub := 1
+ci_cores_mutants_pta_top := 5
 ci_only_bench := lock,design,bench
 ci_only_coverage := coverage
 ci_only_mutants := mutants
@@ -37,7 +41,7 @@ ci_only_mutants := mutants
 define ci_function_rule
 .PHONY: ci-$(2)-$(1)
 ci-$(2)-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml -j $$(CI_FUNCTION_CORES) -D rev=$$(REV) \
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(or $$(ci_cores_$(2)_$(1)),$$(CI_FUNCTION_CORES)) -D rev=$$(REV) \
 	  --only $$(ci_only_$(2)) --out $$(SIGNOFF_OUT)/$(1)-$(2)
 endef
 $(foreach level,$(LEVELS),$(foreach check,bench coverage mutants,$(eval $(call ci_function_rule,$(level),$(check)))))
@@ -88,18 +92,18 @@ $(CI_EARLY): ci-early-%:
 
 ci-early: $(CI_EARLY)
 
-# Ten threads at any time. The benches and coverage of every level and the
-# final adapter's bench start beside the three mutant runs, and the flow then
-# takes the seven threads that they free while the mutant runs go on. Every
-# part runs, and ci fails if any of them failed.
+# Fifteen threads at most. The mutant runs and the final adapter's bench hold
+# nine throughout. The benches and coverage of the three levels take the other
+# six, and the flow takes them over once those runs end. Every part runs, and
+# ci fails if any of them failed.
 ci: lint model-test four-state
 	status=0; \
-	$(MAKE) -j 3 -O -k $(addprefix ci-mutants-,$(LEVELS)) & mutants=$$!; \
-	$(MAKE) -j 7 -O -k $(foreach level,$(LEVELS),ci-bench-$(level) ci-coverage-$(level)) ci-bench-final || status=1; \
+	$(MAKE) -j 4 -O -k $(addprefix ci-mutants-,$(LEVELS)) ci-bench-final & side=$$!; \
+	$(MAKE) -j 6 -O -k $(foreach level,$(LEVELS),ci-bench-$(level) ci-coverage-$(level)) || status=1; \
 	$(MAKE) ci-place || status=1; \
 	$(MAKE) -k ci-equiv ci-floorplan || status=1; \
 	$(MAKE) -j 3 -O -k ci-early || status=1; \
-	wait $$mutants || status=1; \
+	wait $$side || status=1; \
 	exit $$status
 
 # Every level of both revisions from the checkout to GDS, the sign-off
