@@ -6,7 +6,8 @@ the placement (tracks, and the share of the die over 100%); the DRC count is a
 detailed-route trial of the placement without a clock tree, where one was run.
 Rows of runs 008, 010 and 011 at the routed stage give the sign-off command's
 slack (setup at SS, hold at the worst corner) and the flow's global-route
-overflow and router faults.
+overflow and router faults. Rows of run 013 give the flow's two-corner view
+after the round of repair on the extracted routes.
 
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC count area             commit or working state
@@ -35,6 +36,8 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 011 pta_hub     routed        +16.1    0        +9.2      1,302          0         4,679 um2        a61d99e
 011 pta_top     routed        +9.4     0        +7.2      19             0         3,030 um2        a61d99e
 012 pta_top     RTL bench     not run  not run  not run   not run        not run   not run          792d6b2
+013 pta_adapter routed        +21.8    0        +14.2     not read       not read  not read         45ea4d0, delay cells
+013 pta_hub     routed        +21.0    0        +14.1     not read       not read  not read         45ea4d0, delay cells
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -50,3 +53,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 010-top-clock-tree
 - 011-fabric-skew-and-repair-margin
 - 012-tracker-depth-range
+- 013-hold-cells
