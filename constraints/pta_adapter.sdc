@@ -66,16 +66,23 @@ set_input_delay {*}$outside -min 0 $downstream_inputs
 # The top's transport budgets, 320 ps in and 355 ps out in func and 4 ns in
 # shift, plus 25 ps for the top's port buffer and the few um of wire between
 # the die edge and the adapter's south edge.
+# Transport inputs get 20 ps more (max only) in the adapter's own run. The
+# adapters' clock pins are reached up to 10 ps later at FF than at SS against
+# the top's registers, and the hold buffers that FF then needs on these inputs
+# cost twice their delay at SS, which left flat timing 0.3 ps of setup on
+# tp3_tx_ready (run 014).
 if {$mode eq "shift"} {
   set transport_in 4025
   set transport_out 4025
+  set transport_skew 0
 } else {
   set transport_in 345
   set transport_out 380
+  set transport_skew 20
 }
 set transport_inputs [get_ports {tp_tx_ready tp_rx_valid tp_rx_data* tp_rx_sop*}]
 set transport_outputs [get_ports {tp_tx_valid tp_tx_data* tp_tx_sop* tp_rx_ready}]
-set_input_delay {*}$outside -max $transport_in $transport_inputs
+set_input_delay {*}$outside -max [expr {$transport_in + $transport_skew}] $transport_inputs
 set_input_delay {*}$outside -min 0 $transport_inputs
 set_output_delay {*}$outside -max $transport_out $transport_outputs
 set_output_delay {*}$outside -min 0 $transport_outputs

@@ -70,13 +70,14 @@ set_output_delay {*}$outside -min 0 $downstream_outputs
 # At the top, the hub's registers are clocked up to 32 ps ahead of the top's
 # at SS when the two are balanced at FF, since the top's tree and the hub's
 # own scale differently between the corners. Fabric inputs into the hub get
-# that much more in the hub's own run, so that they close at the top in both.
+# 42 ps more (max only) in the hub's own run, that skew with a margin, so
+# that they close at the top in both (runs 011 and 014).
 if {$mode eq "shift"} {
   set fabric 4025
   set fabric_skew 0
 } else {
   set fabric 470
-  set fabric_skew 35
+  set fabric_skew 42
 }
 set fabric_inputs [get_ports {fab_dn_valid fab_dn_data* fab_dn_last fab_up_ready fab_up_accept*}]
 set fabric_outputs [get_ports {fab_dn_ready fab_up_valid fab_up_data* fab_up_last}]

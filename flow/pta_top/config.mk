@@ -19,7 +19,12 @@ export KEEP_PORT_BUFFERS = 1
 # at FF and setup out of them at SS. Skew is bounded to a little under the
 # sign-off limit on port registers (30 ps), and the slew aim is set so that
 # register clock pins stay under 60 ps at TT.
-export CTS_ARGS = -max_skew 25 -max_sink_slew 75 -sink_clustering_max_diameter 40
+# The tree builder fed adapter 3's clock gate over 119 to 138 um of wire from
+# a leaf buffer beside adapter 2's, in three builds out of four. The wire's
+# delay scales less than the cells' from SS to FF, so adapter 3 was balanced
+# at SS and up to 10 ps late at FF (run 014). Tree cells stand at most 60 um
+# apart.
+export CTS_ARGS = -max_skew 25 -max_sink_slew 75 -sink_clustering_max_diameter 40 -distance_between_buffers 60
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top_layer_rc.tcl
 export SLOW_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ss.lib))
 export FAST_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ff.lib))
