@@ -235,3 +235,51 @@ Second review
        only a TLP whose class the fabric accepts.
      - ``ordering``; ``starve``; assertions in pta_rx_order and
        pta_hub_up_port; Murphi variant ``RECEIVE_PER_PATH``, which fails
+
+Review of the signed-off base
+-----------------------------
+
+The layouts signed off at commit a61d99e were reviewed in the same way before
+the final revision's closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - Flat timing passed with +0.3 ps of setup at SS on tp3_tx_ready into
+       adapter 3, and the top's worst hold at FF (+7.2 ps) was on the same
+       input. Adapter 3's clock gate hung on 138 um of unbuffered clock wire,
+       late at FF only, and the hold buffers that this cost (120 ps at SS on
+       the input's trunk) left the setup path no room. The fabric inputs had
+       +3.7 ps for the hub's corner skew against the top.
+     - serious
+     - The top's tree cells stand at most 60 um apart; the adapter's
+       transport inputs and the hub's fabric inputs get the corner skew
+       (20 and 42 ps, max only) in the partitions' own runs; the delay cells
+       of DR-22 for hold.
+     - run 014; flat timing at SS and FF in ``make signoff``, both revisions
+   * - DR-22
+     - Hold repair used the kit's HB delay cells, which the flow's list of
+       barred cells names, because the routed-ECO hook ran without that list.
+       The cells in a layout depended on which stage repaired it.
+     - moderate
+     - One setting, ``HOLD_CELLS``, names the allowed hold cells; the barred
+       list leaves them out by name and every stage and hook sets it. The
+       delay cells are allowed, since they halved the hold buffers (adapter
+       1,191 against 2,012, hub 5,746 against 10,130).
+     - run 013
+   * - DR-23
+     - The plan derived only the first outline estimates (462.8 x 192.0 um
+       die), not the frozen outline that the flow builds and the final
+       revision must keep.
+     - minor
+     - The plan derives the frozen outline from each partition's cell area,
+       scan, hold buffers, halos and utilization target, and the top's from
+       its rows, channels, band, west column, keep-out and ratio.
+     - "Frozen outline" in the plan
