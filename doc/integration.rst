@@ -228,31 +228,35 @@ Physical data
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The macro is a rectangle of about 2.5:1, about 463 x 192 um by the present
-estimate, whose exact size is in its LEF. Pins lie on the edges that face the
-blocks they connect to:
+The macro is a rectangle of 581.904 x 232.740 um (2.5:1), the frozen outline
+that both revisions keep; its LEF gives the same size. Pins lie on the edges
+that face the blocks they connect to:
 
 ========== ====================================================================
 edge       pins
 ========== ====================================================================
-north      fab_*, above the hub's centre
-south      tpN_* under adapter N (west to east: 0 to 3), two groups of 68 each
-west       clk, rst_n, pclk, presetn, apb_*, test_mode, scan_en, scan_in,
-           scan_out
+north      fab_*, above the hub's centre; the hub's scan_in and scan_out
+           [19:16] beside them
+south      tpN_* under adapter N (west to east: 0 to 3), two groups of 68 each;
+           adapter N's scan_in and scan_out [4*N+3:4*N] beside them
+west       clk, rst_n, pclk, presetn, apb_*, test_mode, scan_en, and the top's
+           own scan_in and scan_out [21:20]
 east       none
 ========== ====================================================================
 
-Signal pins are on M5 (north and south edges) and M4 (west edge), one per track
-on the north and south edges. The macro routes signals on M1 to M7. M8 and M9
-hold its power mesh, so the chip routes no signal over the macro.
+The pin sides above are read from the base top's routed DEF. Signal pins are
+on M5 (north and south edges) and M4 (west edge), one per track on the north
+and south edges. The macro routes signals on M1 to M7. M8 and M9 hold its
+power mesh, so the chip routes no signal over the macro.
 
 Keep-out for the reference PLL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A square at the north-east corner of the outline, a sixth of its height on a side
-(about 32 x 32 um), holds no cell, wire or power strap of the macro. It is
-reserved for the reference PLL of the USB4 PHY complex, and the LEF shows it as a
-region with no obstruction on any layer.
+A square at the north-east corner of the outline, a sixth of its height on a
+side (38.790 x 38.790 um; its corners are under Physical views, Keep-out for
+the reference PLL), holds no cell, wire or power strap of the macro. It is
+reserved for the reference PLL of the USB4 PHY complex, and the LEF shows it
+as a region with no obstruction on any layer.
 
 Power
 ~~~~~
@@ -299,7 +303,8 @@ After both resets have ended:
 #. Set HUB_PORT_CTRL[0] of each port in use. Traffic now flows.
 #. Enable the interrupts wanted in IRQ_ENABLE.
 
-The fabric must keep at most 16 non-posted requests outstanding to each port,
+The fabric must keep at most 17 non-posted requests outstanding to each port
+(``TRACKER_DEPTH`` + 5 at the built depth of 12),
 and must end by its completion timeout any request that was on a link when its
 port was disabled or the macro was reset, because such a request gets no
 completion. Unused adapters can be stopped by clearing their CLOCK_EN bits.
@@ -336,12 +341,12 @@ they are:
 =========== ================================================================= ======== ========
 level       ports                                                             input    output
 =========== ================================================================= ======== ========
-pta_adapter ``tp_tx_ready``, ``tp_rx_valid``, ``tp_rx_sop*``, ``tp_rx_data*`` 345 ps
+pta_adapter ``tp_tx_ready``, ``tp_rx_valid``, ``tp_rx_sop*``, ``tp_rx_data*`` 365 ps
 pta_adapter ``tp_tx_valid``, ``tp_tx_sop*``, ``tp_tx_data*``, ``tp_rx_ready``          380 ps
 pta_adapter ``rst_n``, ``up_ready*``, ``cfg_*``                               488.8 ps
 pta_adapter ``dn_ready*``, ``up_valid``, ``up_data*``, ``up_last``, ``sts_*``          488.8 ps
 pta_adapter ``dn_valid``, ``dn_data*``, ``dn_last``                           622.2 ps
-pta_hub     ``fab_*``                                                         505 ps   470 ps
+pta_hub     ``fab_*``                                                         512 ps   470 ps
 pta_hub     ``rst_n``, ``pN_dn_ready*``, ``pN_up_valid``, ``pN_up_data*``,    488.8 ps
             ``pN_up_last``, ``cfg_*``
 pta_hub     ``pN_up_ready*``, ``sts_*``                                                488.8 ps
@@ -350,8 +355,10 @@ both        ``scan_in*``, ``scan_en``, ``test_mode``                          22
 both        ``scan_out*``                                                              222.2 ps
 =========== ================================================================= ======== ========
 
-The hub's fabric inputs carry 35 ps more than its outputs for the top's clock
-skew against the hub at SS. In ``shift`` every budget follows the 10 ns period.
+In each partition's own run, the hub's fabric inputs carry 42 ps more (max only)
+for the top's clock skew against the hub at SS, and the adapter's transport
+inputs 20 ps more (max only) for the later clock at its pins at FF (runs 011
+and 014); the table includes them. In ``shift`` every budget follows the 10 ns period.
 
 Keep-out for the reference PLL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -243,7 +243,7 @@ to write.
        second waits in the tracker for non-posted credit and the third stands
        at the head of the hub's single queue, so the completion behind it never
        reaches the tracker. Case: port 0 with its non-posted credits withheld,
-       17 reads, then a posted write and a completion to port 0 and a
+       ``TRACKER_DEPTH`` + 5 reads (17 at the built depth), then a posted write and a completion to port 0 and a
        completion to port 1, all of which must leave within a stated bound.
    * - ``REENABLE_WITHOUT_DRAIN`` (one reset)
      - grant beyond the reassembly space

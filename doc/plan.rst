@@ -1308,10 +1308,12 @@ ordering       mixed P, NP and Cpl with credits and ready withheld per class at
 errors         LCRC, length, sequence and path errors, misframed sop markers,
                padding, lost packets and lost grants; counters, interrupts, debit
                reports and credit recovery
-starve         port 0's NP credits withheld, 17 reads then a posted write and a
+starve         port 0's NP credits withheld, ``TRACKER_DEPTH`` + 5 reads (the
+               fabric's limit, 17 as built) then a posted write and a
                completion to port 0 and a completion to port 1, each of which
-               must leave within 400 cycles of entering; lost packets and grants
-               on other ports recovered by debit reports
+               must leave within 400 cycles of entering; one read more stops
+               ``fab_dn`` and holds a write to port 3 behind it; lost packets
+               and grants on other ports recovered by debit reports
 reset_traffic  ``rst_n`` at its minimum length at random cycles of two-way
                traffic and from a random start state, reinitialisation of both
                sides, no sequence error after, reassembly never over its size
