@@ -28,6 +28,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
+# Port buffers are named, since the smallest buffer that the flow may use is
+# now a hold delay cell, and repair folded such buffers into the logic behind
+# them. Every level then keeps its port buffers from placement on.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+export KEEP_PORT_BUFFERS = 1
 
 export SKIP_REPORT_METRICS = 1
 

@@ -12,7 +12,6 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PLACE_DENSITY = 0.55
-export KEEP_PORT_BUFFERS = 1
 # clock tree
 # Unbounded, the tree builder spent skew on timing: it clocked the partitions
 # about 95 ps (SS) after the top's own registers, which broke hold into them
