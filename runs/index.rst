@@ -54,3 +54,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 011-fabric-skew-and-repair-margin
 - 012-tracker-depth-range
 - 013-hold-cells
+- 016-port-buffers
