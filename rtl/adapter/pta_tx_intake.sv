@@ -112,12 +112,15 @@ module pta_tx_intake
     return crc;
   endfunction
 
+  // Requests and completions stop while fewer than six slots are free, and a
+  // request and a completion can both start against the same ready value, so
+  // together they can leave four. Posted TLPs keep no reserve and enter with
+  // four, so they always pass requests and completions held for credits.
   function automatic logic [1:0] slot_reserve(input int class_index);
-    // one slot each stays free for posted TLPs and completions
-    if (class_index == CLASS_NP) begin
-      return 2'd2;
+    if (class_index == CLASS_P) begin
+      return 2'd0;
     end else begin
-      return 2'd1;
+      return 2'd2;
     end
   endfunction
 
