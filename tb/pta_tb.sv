@@ -1420,13 +1420,13 @@ module pta_tb;
   endtask
 
   // Port 2 has no request or completion credits. Its adapter takes WAITING_IN_TRACKER
-  // reads, and completions while at least five of its 28 slots are free. The hub's
+  // reads, and completions while at least six of its 28 slots are free. The hub's
   // descriptors then hold four reads, a completion, three reads and a completion, spaced
   // so that they arrive in that order, and a posted write behind them must still leave
   // at once.
   localparam int ADAPTER_SLOTS = 28;
-  localparam int WAITING_COMPLETIONS = (ADAPTER_SLOTS - 4 - WAITING_IN_TRACKER < WAITING_IN_TRACKER)
-                                     ? ADAPTER_SLOTS - 4 - WAITING_IN_TRACKER : WAITING_IN_TRACKER;
+  localparam int WAITING_COMPLETIONS = (ADAPTER_SLOTS - 5 - WAITING_IN_TRACKER < WAITING_IN_TRACKER)
+                                     ? ADAPTER_SLOTS - 5 - WAITING_IN_TRACKER : WAITING_IN_TRACKER;
 
   task automatic posted_past_waiting();
     pta_tb_tlp write;
@@ -1461,6 +1461,56 @@ module pta_tb;
     far[2].add_credit(1, SPACE_NP);
     far[2].add_credit(2, SPACE_CPL);
     drain(4000, "posted write past waiting requests");
+    posted_past_mixed();
+  endtask
+
+  // The same with reads and completions sent back to back, after port 2's request and
+  // completion paths restart with no credits. The hub then starts each read and
+  // completion on a ready value that has not yet counted the other class's last one, so
+  // the two classes can leave four slots free, and a posted write must still leave. Each
+  // class fills half of the slots that leave four free, or its tracker share, and two
+  // more of each wait in the hub.
+  localparam int MIXED_IN_ADAPTER = ((ADAPTER_SLOTS - 4) / 2 < WAITING_IN_TRACKER)
+                                  ? (ADAPTER_SLOTS - 4) / 2 : WAITING_IN_TRACKER;
+
+  task automatic posted_past_mixed();
+    pta_tb_tlp write;
+    int found;
+    far[2].space[1] = 16'd0;
+    far[2].space[2] = 16'd0;
+    reg_write(adapter_register(2, AD_CTRL), 32'h0000_0003);
+    reg_write(adapter_register(2, AD_CREDIT_NP), 32'd0);
+    reg_write(adapter_register(2, AD_CREDIT_CPL), 32'd0);
+    reg_write(adapter_register(2, AD_CTRL), 32'h0000_000F);
+    far[2].restart_path(1);
+    far[2].restart_path(2);
+
+    far[2].hold_grant[1] = 1;
+    far[2].hold_grant[2] = 1;
+    for (int index = 0; index < MIXED_IN_ADAPTER + 2; index++) begin
+      fabric.send(memory_read(next_serial(), port_address(2, 32'(index + 64) << 12), 1));
+      fabric.send(completion(next_serial(), 16'h0000, device_id(2), 1));
+    end
+    wait_cycles(STARVE_BOUND);
+    if (fabric.busy() != 0)
+      fail("port 2: fab_dn held before the hub's queues for the port were full, reads and completions together");
+
+    far[2].clear_records();
+    write = memory_write(next_serial(), port_address(2, 32'h0021_0000), 4, 16'h0000, 1);
+    fabric.send(write);
+    wait_cycles(STARVE_BOUND);
+    found = 0;
+    foreach (far[2].arrivals[arrival])
+      if (far[2].arrivals[arrival].words == write.words)
+        found = 1;
+    if (found == 0)
+      fail("port 2: a posted write waited behind reads and completions sent together and held for credits");
+
+    far[2].hold_grant[1] = 0;
+    far[2].hold_grant[2] = 0;
+    far[2].add_credit(1, SPACE_NP);
+    far[2].add_credit(2, SPACE_CPL);
+    drain(4000, "posted write past requests and completions sent together");
   endtask
 
   // Adapter 1's completion path restarts with two credits, the cost of a completion with
