@@ -592,19 +592,20 @@ falls once two more beats have been taken behind it.
 =================  =======  =========  =====  =============================
 
 The tracker's share also needs free egress slots. The adapter has 28, shared by
-all classes, and takes a request only while at least six are free, and a posted
-TLP or a completion while at least five are. The limit therefore holds while no
-more than 26 - ``TRACKER_DEPTH`` TLPs of the port's other classes (14 as built)
-wait in the adapter. Posted TLPs and completions that wait there for their own
-credits lower it for as long as they wait.
+all classes, and takes a request or a completion only while at least six are
+free, and a posted TLP while at least four are. The limit therefore holds while
+no more than 26 - ``TRACKER_DEPTH`` TLPs of the port's other classes (14 as
+built) wait in the adapter. Posted TLPs and completions that wait there for
+their own credits lower it for as long as they wait.
 
-The same slot rule bounds the depth at which posted TLPs still pass. A port whose
-requests and completions both get no credits holds up to ``TRACKER_DEPTH`` - 3
-of each, and completions stop only when four slots are left. From a depth of 15
-up, the two classes together reach that point, one slot short of what a posted
-TLP needs, and posted TLPs to the port then wait behind the requests and
-completions, which the ordering rules forbid. The adapter keeps those rules at
-depths from 8 to 14 only.
+The same slot rule keeps the ordering rules at every depth from 8 to 20. A port
+whose requests and completions both get no credits holds up to
+``TRACKER_DEPTH`` - 3 of each, and takes neither once fewer than six slots are
+free. The hub may start a request and a completion on ready values that do not
+count each other, so together they can leave as few as four slots free, and a
+posted TLP still enters with four. A class held for credits alone takes at most
+``TRACKER_DEPTH`` - 3 slots, which leaves at least 11 for the classes that pass
+it.
 
 Transport packets
 -----------------

@@ -115,3 +115,6 @@ ordering rules hold at depths 8 to 14 only.
 
 Not run: the final revision at depths other than 12, and gate-level runs,
 coverage and mutants at any depth other than 12.
+
+Run 015 changed the slot reserve, and the starve run passes at every depth
+from 8 to 20.

@@ -38,6 +38,7 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 012 pta_top     RTL bench     not run  not run  not run   not run        not run   not run          792d6b2
 013 pta_adapter routed        +21.8    0        +14.2     not read       not read  not read         45ea4d0, delay cells
 013 pta_hub     routed        +21.0    0        +14.1     not read       not read  not read         45ea4d0, delay cells
+015 pta_top     RTL bench     not run  not run  not run   not run        not run   not run          c2fd9ac
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -54,3 +55,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 011-fabric-skew-and-repair-margin
 - 012-tracker-depth-range
 - 013-hold-cells
+- 015-egress-slot-reserve
