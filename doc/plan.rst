@@ -106,8 +106,10 @@ slots (252 rows), and each slot leaves its 36th word unused.
 
 The slots are shared. Intake admits a class only while the free slots, less four
 for TLPs that the hub may still start against the same ready value, leave a
-reserve: two slots for NP, one for P and Cpl. NP therefore stops one slot before
-P and Cpl do. The tracker depth limits every class to ``TRACKER_DEPTH`` slots, 12
+reserve: two slots for NP and Cpl, none for P. The last request and the last
+completion can each be admitted against a ready value that does not count the
+other, so together they still leave four slots, and a posted TLP always finds
+its room (run 015). The tracker depth limits every class to ``TRACKER_DEPTH`` slots, 12
 as built, so a class that waits for credits indefinitely holds at most 12 of the
 28 slots, and the other classes keep at least 16.
 

@@ -73,11 +73,14 @@ module pta_rx_framing
   logic        current_last_q;
   logic        current_full_q;
 
-  logic [15:0] expected_seq [3];
-  logic [2:0]  in_tlp;
-  logic [2:0]  drop;
-  logic [7:0]  received [3];
-  logic [6:0]  tlp_size [3];
+  // path 3 is never sent by the parser, but a record may still name it: its
+  // fourth entry gives it a defined read and a write that goes nowhere, since
+  // synthesis otherwise folded those writes onto path 0
+  logic [15:0] expected_seq [4];
+  logic [3:0]  in_tlp;
+  logic [3:0]  drop;
+  logic [7:0]  received [4];
+  logic [6:0]  tlp_size [4];
   logic        current_valid;
   logic [1:0]  current_path;
   logic        current_tlp;
@@ -133,11 +136,16 @@ module pta_rx_framing
     logic [7:0] index;
     logic [8:0] total;
 
-    expected_seq = expected_seq_q;
-    in_tlp = in_tlp_q;
-    drop = drop_q;
-    received = received_q;
-    tlp_size = tlp_dwords_q;
+    for (int c = 0; c < 3; c++) begin
+      expected_seq[c] = expected_seq_q[c];
+      received[c] = received_q[c];
+      tlp_size[c] = tlp_dwords_q[c];
+    end
+    expected_seq[3] = 16'd0;
+    received[3] = 8'd0;
+    tlp_size[3] = 7'd0;
+    in_tlp = {1'b0, in_tlp_q};
+    drop = {1'b0, drop_q};
     current_valid = current_valid_q;
     current_path = current_path_q;
     current_tlp = current_tlp_q;
@@ -305,10 +313,12 @@ module pta_rx_framing
       current_valid_q <= 1'b0;
       current_tlp_q <= 1'b0;
     end else begin
-      expected_seq_q <= expected_seq;
-      received_q <= received;
-      in_tlp_q <= in_tlp;
-      drop_q <= drop;
+      for (int c = 0; c < 3; c++) begin
+        expected_seq_q[c] <= expected_seq[c];
+        received_q[c] <= received[c];
+      end
+      in_tlp_q <= in_tlp[2:0];
+      drop_q <= drop[2:0];
       current_valid_q <= current_valid;
       current_tlp_q <= current_tlp;
     end
@@ -336,7 +346,9 @@ module pta_rx_framing
   end
 
   always_ff @(posedge clk) begin
-    tlp_dwords_q <= tlp_size;
+    for (int c = 0; c < 3; c++) begin
+      tlp_dwords_q[c] <= tlp_size[c];
+    end
     current_path_q <= current_path;
     current_last_q <= current_last;
     current_full_q <= current_full;
