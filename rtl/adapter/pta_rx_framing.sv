@@ -75,7 +75,8 @@ module pta_rx_framing
 
   // path 3 is never sent by the parser, but a record may still name it: its
   // fourth entry gives it a defined read and a write that goes nowhere, since
-  // synthesis otherwise folded those writes onto path 0
+  // synthesis had resolved those out-of-range writes differently from the RTL
+  // through path 0's registers
   logic [15:0] expected_seq [4];
   logic [3:0]  in_tlp;
   logic [3:0]  drop;
