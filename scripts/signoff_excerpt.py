@@ -38,7 +38,8 @@ def main():
         print(f"{path}: the report lists no checks", file=sys.stderr)
         return 1
 
-    lines = [f"Excerpt of the whole sign-off run {name} (sign-off command {version}),",
+    kind = "partial sign-off run (some checks only)" if verdict == "PARTIAL" else "whole sign-off run"
+    lines = [f"Excerpt of the {kind} {name} (sign-off command {version}),",
              f"written by scripts/signoff_excerpt.py from {path}"
              + (f", made from commit {args.commit}" if args.commit else "") + ".",
              "",
