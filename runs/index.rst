@@ -58,3 +58,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 014-transport-and-fabric-windows
 - 015-egress-slot-reserve
 - 016-port-buffers
+- 017-framing-path-three
