@@ -37,15 +37,15 @@ point. The first attempt (commit ddeb5c1, the buffer cell named and the mark at
 every level, without putting cells back) still left 7 of the top's APB inputs
 on logic, which is how the sizing in placement was found.
 
-=================================== ========== ========== =========
-figure (flow's routed databases)    pta_adapter pta_hub   pta_top
-=================================== ========== ========== =========
-ports on logic, 2f936fb             0          1          34
-ports on logic, ddeb5c1             0          0          7
-ports on logic, 649f0a9             0          0          0
-port buffers held, 649f0a9          812        3,231      1,198
-delay cells put back, 649f0a9       685        2,980      1,077
-=================================== ========== ========== =========
+=================================== =========== ========== =========
+figure (flow's routed databases)    pta_adapter pta_hub    pta_top
+=================================== =========== ========== =========
+ports on logic, 2f936fb             0           1          34
+ports on logic, ddeb5c1             0           0          7
+ports on logic, 649f0a9             0           0          0
+port buffers held, 649f0a9          812         3,231      1,198
+delay cells put back, 649f0a9       685         2,980      1,077
+=================================== =========== ========== =========
 
 The counts of held and restored buffers are the flow's own log lines from the
 repair after detailed placement. Each level's timing after the change is in

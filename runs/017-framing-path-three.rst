@@ -37,17 +37,17 @@ each cycle at zero, takes the writes that name path 3, and is never written back
 to the registers, which keep three entries. The behaviour for paths 0 to 2 is
 unchanged (commit 32ab08b).
 
-========================== ================================ ===============================
-check                      649f0a9 (three entries)          32ab08b (fourth entry)
-========================== ================================ ===============================
-rtl, base adapter          fail, 23 registers differ         pass, 0 differences in 64 random
-                                                            runs, 814 of 17,990 points on
-                                                            random runs
-rtl, final adapter         fail, 239 registers differ        pass
-equiv, structure           pass                             pass
-bench (15 runs)            pass                             pass (fdbdb9b, comment only
-                                                            changed since 32ab08b)
-========================== ================================ ===============================
+================== ============================ ==================================
+check              649f0a9 (three entries)      32ab08b (fourth entry)
+================== ============================ ==================================
+rtl, base adapter  fail, 23 registers differ    pass, 0 differences in 64 random
+                                                runs (814 of 17,990 points rest on
+                                                them)
+rtl, final adapter fail, 239 registers differ   pass
+equiv, structure   pass                         pass
+bench (15 runs)    pass                         pass (at fdbdb9b, which changes
+                                                only a comment)
+================== ============================ ==================================
 
 The 32ab08b figures come from runs with ``--only`` on layouts built from that
 commit (``doc/signoff/32ab08b``), not from whole runs. Not run at 32ab08b:

@@ -4,9 +4,9 @@ Runs
 Placed figures at SS with ideal clocks; overflow is the global-route trial of
 the placement (tracks, and the share of the die over 100%); the DRC count is a
 detailed-route trial of the placement without a clock tree, where one was run.
-Rows of runs 008, 010 and 011 at the routed stage give the sign-off command's
+Rows of runs 008, 010, 011 and 016 at the routed stage give the sign-off command's
 slack (setup at SS, hold at the worst corner) and the flow's global-route
-overflow and router faults. Rows of run 013 give the flow's two-corner view
+overflow and router faults (run 016: the sign-off router-violation count). Rows of run 013 give the flow's two-corner view
 after the round of repair on the extracted routes.
 
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
@@ -39,6 +39,10 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 013 pta_adapter routed        +21.8    0        +14.2     not read       not read  not read         45ea4d0, delay cells
 013 pta_hub     routed        +21.0    0        +14.1     not read       not read  not read         45ea4d0, delay cells
 015 pta_top     RTL bench     not run  not run  not run   not run        not run   not run          c2fd9ac
+016 pta_adapter routed        +12.8    0        +14.1     not read       0         4,612 um2        649f0a9
+016 pta_adapter routed        +29.2    0        +12.8     not read       0         4,747 um2        649f0a9, final
+016 pta_hub     routed        +21.4    0        +14.2     not read       0         4,247 um2        649f0a9
+016 pta_top     routed        -6.1     -26.4    -9.3      not read       0         3,019 um2        649f0a9
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
