@@ -29,13 +29,14 @@ pta_adapter         final        SIGNOFF FAIL at 649f0a9 on the rtl check alone;
                                  same cause, whole run not made since
 pta_top             base         SIGNOFF FAIL at 649f0a9 on slack (the fabric
                                  window) and on levels (the adapter's run)
-pta_top             final        no sign-off run
+pta_top             final        SIGNOFF FAIL at 649f0a9 on slack, one slew item,
+                                 frozen and levels
 =================== ============ ================================================
 
 The runs at 649f0a9 are the steps of ``make signoff`` (layouts of both
 revisions, the three partition runs side by side at four threads, then the base
 top at twelve), run in a clean clone with an empty build folder. The final top
-was not run, because the session's time ran out behind the base top.
+run followed, at twelve threads.
 
 Partitions
 ----------
@@ -100,7 +101,12 @@ The final top's whole run at 649f0a9 reads the base top's routed database with
 the final adapters' views. It failed the same slack items (three hold endpoints
 at FF, -11.0 ps in all), and its electrical check, with one pin over its slew
 limit: u_adapter0/cfg_dllp_tx_data[19], 295.7 ps against 285.9 ps at SS, since
-the final adapter's input differs from the base's. FINALREST
+the final adapter's input differs from the base's. Two checks of its
+configuration failed as well: frozen, because its start (the base top's DEF)
+has the same content as the final top's DEF, which the check takes as the
+layout itself, and levels, because the hub GDS that the final top merges was
+built from the patched copy, and the hub's run judged the base build's GDS.
+Its other 26 checks passed, DRC and IR among them.
 
 Project checks
 --------------
@@ -128,7 +134,6 @@ four-state reset run           PASS, gates open and closed
 Not run
 -------
 
-- The final top's sign-off run, at any commit.
 - A whole sign-off run of any level at 32ab08b or later (the new slot reserve
   of run 015 and the framing fix).
 - Flat timing, scan shift and the four-state run of the final revision.
