@@ -43,6 +43,7 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 016 pta_adapter routed        +29.2    0        +12.8     not read       0         4,747 um2        649f0a9, final
 016 pta_hub     routed        +21.4    0        +14.2     not read       0         4,247 um2        649f0a9
 016 pta_top     routed        -6.1     -26.4    -9.3      not read       0         3,019 um2        649f0a9
+016 pta_top     routed        -6.1     -26.4    -9.3      not read       0         3,019 um2        649f0a9, final
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
