@@ -129,6 +129,9 @@ scan shift                     PASS: adapter 4 chains (5,720 flops), hub 4
 flat timing, SS                PASS: setup +0.8 ps (fab_dn_data[122]), hold +33.0 ps
 flat timing, FF                FAIL: hold -5.6 ps (fab_dn_valid into u_hub)
 four-state reset run           PASS, gates open and closed
+final: SLVT share              0% at every level of the final revision
+final: scan shift              PASS: final adapter 4 chains (5,912 flops), final
+                               top 22 chains (33,354)
 ============================== ===================================================
 
 Not run
@@ -136,4 +139,6 @@ Not run
 
 - A whole sign-off run of any level at 32ab08b or later (the new slot reserve
   of run 015 and the framing fix).
-- Flat timing, scan shift and the four-state run of the final revision.
+- Flat timing and the four-state run of the final revision: started on the
+  649f0a9 layouts after the final top's run, and stopped unfinished when the
+  working session ended.
