@@ -132,6 +132,7 @@ four-state reset run           PASS, gates open and closed
 final: SLVT share              0% at every level of the final revision
 final: scan shift              PASS: final adapter 4 chains (5,912 flops), final
                                top 22 chains (33,354)
+final: flat timing, SS         FAIL: setup -5.9 ps (fab_dn_data[122] into u_hub)
 ============================== ===================================================
 
 Not run
@@ -139,6 +140,6 @@ Not run
 
 - A whole sign-off run of any level at 32ab08b or later (the new slot reserve
   of run 015 and the framing fix).
-- Flat timing and the four-state run of the final revision: started on the
-  649f0a9 layouts after the final top's run, and stopped unfinished when the
-  working session ended.
+- Flat timing at FF and the four-state run of the final revision: started on
+  the 649f0a9 layouts after the final top's run, and stopped unfinished when
+  the working session ended.
