@@ -199,16 +199,22 @@ route-$(1): place-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call route_rule,$(level))))
 
-# The stages after routing again, on a routed database that another build
-# left in this one: the final report and the GDS merge, with the partitions'
-# views and layouts that this build holds.
+# The stages after detailed routing again, on a routed database that another
+# build left in this one: fill, the final report and the GDS merge, with the
+# partitions' views and layouts that this build holds.
 define refinish_rule
 .PHONY: refinish-$(1)
 refinish-$(1):
-	rm -f $(call flow_results,$(1))/6_final.* $(call flow_results,$(1))/6_1_merged.gds
-	$(call flow_make,$(1)) do-6_final.sdc do-6_report do-gds
+	rm -f $(call flow_results,$(1))/5_3_* $(call flow_results,$(1))/5_route.* $(call flow_results,$(1))/6_*
+	$(call flow_make,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call refinish_rule,$(level))))
+
+# the final top's ECO stage, on the base top's routed database that
+# final-top left in the final build (see eco/final.mk)
+.PHONY: final-top-eco
+final-top-eco:
+	$(call flow_make,pta_top) run RUN_SCRIPT=$(CURDIR)/flow/final_top_eco.tcl RUN_LOG_NAME_STEM=5_2_route_final_eco
 
 # partition abstracts for the top: the LEF and a timing view per corner, each
 # corner in a session of its own
