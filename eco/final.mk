@@ -79,19 +79,24 @@ final-hub: final-rtl
 	  $(FINAL_FLOW_BUILD)/pta_hub/results/asap7/pta_hub/final/6_final.v
 	@echo "pta_hub: the final revision's netlists equal the base's"
 
-# The final top is the base top's routed database, finished again with the
-# final adapters' views and layouts: its netlist, placement and routes are
-# the base top's, and only the final report and the GDS merge are new.
+# The final top is the base top's routed database with the final adapters'
+# views and layouts and the base hub's. An ECO stage on that database, before
+# fill, writes it as the start of the final top's [frozen] check and adds
+# buffers where a net comes near a limit of the final adapters' pins. Fill,
+# the final report and the GDS merge follow. Netlist, placement and routes
+# are otherwise the base top's.
 FINAL_TOP := $(FINAL_FLOW_BUILD)/pta_top
 BASE_TOP_RESULTS = $(FLOW_BUILD)/pta_top/results/asap7/pta_top/base
+FINAL_TOP_HUB = HUB_BUILD=$(CURDIR)/$(FLOW_BUILD)/pta_hub HUB_VARIANT=base
 final-top: final-adapter final-hub
 	$(MAKE) route-pta_top
 	rm -rf $(FINAL_TOP)
 	mkdir -p $(FINAL_TOP)/synth $(FINAL_TOP)/results/asap7/pta_top/final
 	cp -p $(FLOW_BUILD)/pta_top/floorplan.mk $(FLOW_BUILD)/pta_top/floorplan.tcl $(FINAL_TOP)/
 	cp -p $(FLOW_BUILD)/pta_top/synth/synth.v $(FINAL_TOP)/synth/
-	find $(BASE_TOP_RESULTS) -maxdepth 1 -type f ! -name '6_final.*' ! -name '6_1_merged.*' \
+	find $(BASE_TOP_RESULTS) -maxdepth 1 -type f ! -name '5_3_*' ! -name '5_route.*' ! -name '6_*' \
 	  -exec cp -p {} $(FINAL_TOP)/results/asap7/pta_top/final/ \;
-	$(MAKE) refinish-pta_top FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final
+	$(MAKE) final-top-eco FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final $(FINAL_TOP_HUB)
+	$(MAKE) refinish-pta_top FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final $(FINAL_TOP_HUB)
 
 .PHONY: final-route final-outline final-outline-all final-adapter final-hub final-top

@@ -3,3 +3,5 @@
 flow = "build/flow"
 source_root = ""
 hub_run = "pta_hub-base"
+hub_flow = "build/flow"
+hub_rev = "base"

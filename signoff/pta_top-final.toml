@@ -5,9 +5,13 @@ name = "pta_top-final"
 rev = "final"
 
 # The final top is the base top's routed layout, timed with the final
-# adapters' views and merged with their layouts: its netlist, placement,
-# pins and outline must be those of the base top.
+# adapters' views and merged with their layouts. The start is the base top's
+# routed database before fill, as the final top's ECO stage reads it, written
+# as DEF by that stage. Netlist, placement, pins and outline must be those of
+# the base top, apart from the stage's buffers on nets into the final adapters
+# and the fill placed after it.
 [frozen]
-start = "build/flow/pta_top/results/asap7/pta_top/base/6_final.def"
+start = "build/flow-final/pta_top/results/asap7/pta_top/final/5_2_route_base.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline"]
-reason = "the final revision changes only the adapters' netlists and layouts"
+except = ["final_eco_*", "FILLER_*"]
+reason = "the final revision changes only the adapters' netlists and layouts; the ECO stage adds buffers (final_eco_*) where a base net comes near a limit of a final adapter's input, and fill (FILLER_*) has no function"

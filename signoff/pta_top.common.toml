@@ -23,10 +23,10 @@ lib = { slow = "$flow/pta_adapter/views/pta_adapter_ss.lib", typical = "$flow/pt
 
 [[macro]]
 name = "pta_hub"
-lef = "$flow/pta_hub/views/pta_hub.lef"
-gds = "$flow/pta_hub/results/asap7/pta_hub/$rev/6_final.gds"
+lef = "$hub_flow/pta_hub/views/pta_hub.lef"
+gds = "$hub_flow/pta_hub/results/asap7/pta_hub/$hub_rev/6_final.gds"
 report = "build/signoff/$hub_run/report.json"
-lib = { slow = "$flow/pta_hub/views/pta_hub_ss.lib", typical = "$flow/pta_hub/views/pta_hub_tt.lib", fast = "$flow/pta_hub/views/pta_hub_ff.lib" }
+lib = { slow = "$hub_flow/pta_hub/views/pta_hub_ss.lib", typical = "$hub_flow/pta_hub/views/pta_hub_tt.lib", fast = "$hub_flow/pta_hub/views/pta_hub_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -3,7 +3,11 @@ export DESIGN_NAME = pta_top
 include $(dir $(DESIGN_CONFIG))../common.mk
 
 # the partitions as hard blocks, from their abstracts
-PARTITION_VIEWS = $(WORK_HOME)/../pta_adapter/views $(WORK_HOME)/../pta_hub/views
+# The hub is the same design in both revisions, so the final top takes the
+# base hub's build, which the hub's own run signs off.
+HUB_BUILD ?= $(WORK_HOME)/../pta_hub
+HUB_VARIANT ?= $(FLOW_VARIANT)
+PARTITION_VIEWS = $(WORK_HOME)/../pta_adapter/views $(HUB_BUILD)/views
 export ADDITIONAL_LEFS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*.lef))
 export ADDITIONAL_LIBS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ss.lib))
 
@@ -29,7 +33,7 @@ export SLOW_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ss.
 export FAST_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ff.lib))
 # the partitions' layouts go into the top's GDS
 export ADDITIONAL_GDS = $(WORK_HOME)/../pta_adapter/results/asap7/pta_adapter/$(FLOW_VARIANT)/6_final.gds \
-  $(WORK_HOME)/../pta_hub/results/asap7/pta_hub/$(FLOW_VARIANT)/6_final.gds
+  $(HUB_BUILD)/results/asap7/pta_hub/$(HUB_VARIANT)/6_final.gds
 # No repair on the global routes: at the top it buffered 29,000 of 30,000
 # nets for the slew that neighbouring wires could add, and the 40,000
 # buffers took the global route from 2,425 tracks of overflow to 711,350.
