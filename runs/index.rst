@@ -64,3 +64,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 015-egress-slot-reserve
 - 016-port-buffers
 - 017-framing-path-three
+- 018-hub-tree-and-fabric-window

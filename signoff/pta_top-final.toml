@@ -8,10 +8,10 @@ rev = "final"
 # adapters' views and merged with their layouts. The start is the base top's
 # routed database before fill, as the final top's ECO stage reads it, written
 # as DEF by that stage. Netlist, placement, pins and outline must be those of
-# the base top, apart from the stage's buffers on nets into the final adapters
-# and the fill placed after it.
+# the base top. On the current layouts the ECO stage adds no buffer, since no
+# final adapter input comes within its margin; a buffer that it adds
+# (final_eco_*) goes under except with its reason.
 [frozen]
 start = "build/flow-final/pta_top/results/asap7/pta_top/final/5_2_route_base.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline"]
-except = ["final_eco_*", "FILLER_*"]
-reason = "the final revision changes only the adapters' netlists and layouts; the ECO stage adds buffers (final_eco_*) where a base net comes near a limit of a final adapter's input, and fill (FILLER_*) has no function"
+reason = "the final revision changes only the adapters' netlists and layouts"
