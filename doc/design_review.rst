@@ -262,8 +262,12 @@ the final revision's closure.
      - The top's tree cells stand at most 60 um apart; the adapter's
        transport inputs and the hub's fabric inputs get the corner skew
        (20 and 42 ps, max only) in the partitions' own runs; the delay cells
-       of DR-22 for hold.
-     - run 014; flat timing at SS and FF in ``make signoff``, both revisions
+       of DR-22 for hold; the hub's tree buffers at most 60 um apart, since
+       its long tree wires scaled less between the corners than the top's
+       cells. The fabric window at the top still misses by a few ps (setup
+       -4.2 ps at SS, hold -1.5 ps at FF), which signoff/pending lists.
+     - runs 014 and 018; flat timing at SS and FF in ``make signoff``, both
+       revisions
    * - DR-22
      - Hold repair used the kit's HB delay cells, which the flow's list of
        barred cells names, because the routed-ECO hook ran without that list.
