@@ -441,8 +441,12 @@ Differences between the revisions
 The two revisions differ only in the adapters' netlists and layouts. The outline,
 pins, supply pins, partition places and SRAM places are the base revision's, which
 the outline comparison checks, so either revision drops into the same place. The
-final top is the base top's routed database finished again with the final
-adapters' views and layouts, so its own netlist and wires are the base top's.
+final top is the base top's routed database before fill, taken through an ECO
+stage with the final adapters' views (a buffer beside any final adapter input
+whose slew comes within 10% of its limit; none on the current layouts), then
+filled and merged with the final adapters' layouts and the base hub's. Its own
+netlist and wires are therefore the base top's, which its sign-off run checks
+against that database.
 
 =========== ==================== ========== =================================
 view        pta_adapter          pta_hub    pta_top
