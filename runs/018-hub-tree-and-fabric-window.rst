@@ -68,10 +68,29 @@ fab_dn_data[240]     +6.7     -0.5
 fab_dn_data[235]     +3.8     0.0
 ==================== ======== =======
 
-A delay cell costs about 2.3 times at SS what it gives at FF, so padding the
-hold side of fab_dn_data[152] or [235] leaves at most 1 ps on either side, and
-the setup side of fab_dn_data[190] has no cell to gain from. The misses stand
-in signoff/pending with the figures of the whole sign-off run.
+These figures come from the sign-off run's own database and extraction, timed
+one corner a session with the project's constraints. A delay cell costs about
+2.3 times at SS what it gives at FF, so padding the hold side of
+fab_dn_data[152] or [235] leaves at most 1 ps on either side.
+
+A scripted ECO on the routed top tried the inputs one by one (not kept):
+
+- fab_dn_data[190]'s port buffer moved from beside the hub (29 um from the
+  port) to the port: setup at SS from -4.2 to +7.3 ps, hold at FF from +27.9
+  to +23.8 ps, since the port's driver then sees a short wire.
+- The port buffers of fab_dn_data[152], [188] and [240] down to BUFx2 (RVT):
+  hold at FF +5.3 to +6.7 ps, setup at SS -13 to -18 ps, so all three then
+  missed setup.
+- The same move, [152] and [240] down to BUFx2 (LVT) and [188] up to BUFx3:
+  the worst setup -1.0 ps (fab_dn_data[195], which no edit touched and which
+  moved by 2.7 ps) and the worst hold -2.2 ps (fab_dn_data[188], which the
+  larger buffer made faster at both corners).
+
+No cell step lies between BUFx2 (LVT) and BUFx2 (RVT) for fab_dn_data[188],
+whose window is 9.3 ps wide, and neighbouring inputs move by a few ps with each
+edit, so per-input repair leaves margins of about 1 ps at best. The misses
+stand in signoff/pending with the figures of the whole sign-off run.
 
 Not run here: flat timing of the trials, and the hub's whole sign-off run of
-the 40 and 50 um settings. The trials' databases were not kept.
+the 40 and 50 um settings. The trials' databases and the ECO script were not
+kept.
