@@ -1,9 +1,10 @@
 # final top: the base top's routed layout with the final adapters' views
-# The final adapters' input pins take other slew limits than the base
-# adapters', so nets of the base top into them can come near the new limits.
-# This stage repairs those nets by inserting buffers only: every cell of the
-# base top keeps its size, place and connections, apart from the net that a
-# buffer splits. New cells are named final_eco_*. Fill follows this stage.
+# The final adapters' pins take other slew limits and drive strengths than the
+# base adapters', and their inputs other hold times, so nets of the base top
+# at them can break the new limits. This stage repairs those nets by inserting
+# buffers only: every cell of the base top keeps its size, place and
+# connections, apart from the nets that a buffer splits. New cells are named
+# final_eco_*. Fill follows this stage.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -22,11 +23,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
 
-# partition input pins near their limits
+global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+set added {}
+
+# partition pins near their slew limits
 # The router's extraction reads these slews some percent below sign-off's, so
-# every final adapter input whose slew at SS comes within ECO_SLEW_MARGIN
-# percent of its limit gets a buffer beside the pin.
-set margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 10}]
+# every final adapter pin whose slew at SS comes within ECO_SLEW_MARGIN percent
+# of its limit gets a buffer beside it: an input is driven from the buffer, an
+# output drives the buffer alone.
+set margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 15}]
 set report $::env(RESULTS_DIR)/5_2_route_final_eco_slew.rpt
 report_check_types -max_slew -max_count 2000 -corner WC -digits 4 > $report
 set near {}
@@ -35,38 +41,68 @@ foreach line [split [read $file] "\n"] {
   if {![regexp {^(u_adapter\d+/\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit slew slack]} {
     continue
   }
-  lassign [split $pin /] inst_name term_name
-  set iterm [[$block findInst $inst_name] findITerm $term_name]
-  if {![$iterm isInputSignal]} {
-    continue
-  }
   if {$slack < $limit * $margin / 100.0 && [lsearch -exact $near $pin] < 0} {
     lappend near $pin
-    puts "near its limit: $pin slew $slew limit $limit"
+    puts "near its slew limit: $pin slew $slew limit $limit"
   }
 }
 close $file
-
-global_route -start_incremental
-set added {}
 set index 0
 foreach pin $near {
   lassign [split $pin /] inst_name term_name
   set iterm [[$block findInst $inst_name] findITerm $term_name]
   lassign [$iterm getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name final_eco_$index -net_name final_eco_net_$index]
-  lappend added [$block findInst [get_full_name $buffer]]
+  set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  if {[$iterm isInputSignal]} {
+    set loads [get_pins $pin]
+  } else {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]
+  }
+  lappend added [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location $place \
+    -buffer_name final_eco_slew_$index -net_name final_eco_slew_net_$index]
   incr index
 }
-puts "ECO: [llength $added] buffers added"
+
+# hold into the final adapters
+# The final adapters' inputs can ask for more hold than the base adapters'
+# (tp_tx_ready: the top's routed paths missed by up to 7.9 ps at FF in the
+# final top's sign-off run at 303e388, where the router's view read -1.4 ps).
+# Every final adapter input within ECO_HOLD_MARGIN ps of a hold miss at FF
+# gets one delay cell beside it, about 12 ps at FF and 28 ps at SS; these
+# inputs have 33 ps of setup and more at SS.
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_FINAL_HOLD_MARGIN] ? $::env(ECO_FINAL_HOLD_MARGIN) : 8}]
+set report $::env(RESULTS_DIR)/5_2_route_final_eco_hold.rpt
+report_checks -path_delay min -corner BC -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin -format end > $report
+set short {}
+set file [open $report]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(u_adapter\d+/\S+)\s+(?:\(\S+\)\s+)?([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin required arrival slack]
+      && [lsearch -exact $short $pin] < 0} {
+    lappend short $pin
+    puts "near a hold miss: $pin slack $slack"
+  }
+}
+close $file
+set index 0
+foreach pin $short {
+  lassign [split $pin /] inst_name term_name
+  lassign [[[$block findInst $inst_name] findITerm $term_name] getAvgXY] found x y
+  lappend added [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name final_eco_hold_$index -net_name final_eco_hold_net_$index]
+  incr index
+}
+set added [lmap inst $added { $block findInst [get_full_name $inst] }]
+puts "ECO: [llength $added] cells added"
 
 # legal places for the new cells only
+set added_names [dict create]
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added_names [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -79,6 +115,8 @@ check_placement -verbose
 global_connect
 
 # new routes for the split nets
+# Buffer insertion has already taken the detailed wires off the nets that it
+# split; the loop catches any that kept theirs.
 set rerouted 0
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -89,11 +127,11 @@ foreach inst $added {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr rerouted
     }
+    incr rerouted
   }
 }
-puts "ECO: $rerouted nets to route again"
+puts "ECO: $rerouted nets of the new cells to route"
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_final_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {

@@ -8,10 +8,15 @@ rev = "final"
 # adapters' views and merged with their layouts. The start is the base top's
 # routed database before fill, as the final top's ECO stage reads it, written
 # as DEF by that stage. Netlist, placement, pins and outline must be those of
-# the base top. On the current layouts the ECO stage adds no buffer, since no
-# final adapter input comes within its margin; a buffer that it adds
-# (final_eco_*) goes under except with its reason.
+# the base top, apart from the ECO stage's cells (final_eco_*) and the cells
+# whose input they now drive: the top's buffers on ten final adapter outputs
+# (sts_dllp_rx_data) whose slew came near its limit, and the four adapters,
+# whose tp_tx_ready inputs take a delay cell and whose up_ready inputs of
+# adapters 0 and 2 take a buffer.
 [frozen]
 start = "build/flow-final/pta_top/results/asap7/pta_top/final/5_2_route_base.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline"]
-reason = "the final revision changes only the adapters' netlists and layouts"
+except = ["final_eco_*", "load_slew4339", "rebuffer1744", "rebuffer1774", "rebuffer1817", "rebuffer1824",
+          "rebuffer3232", "rebuffer3332", "rebuffer3438", "rebuffer3450", "rebuffer3451",
+          "u_adapter0", "u_adapter1", "u_adapter2", "u_adapter3"]
+reason = "the final revision changes only the adapters' netlists and layouts; the ECO stage adds buffers beside final adapter pins near a slew limit (final_eco_slew_*) and delay cells before final adapter inputs near a hold miss at FF (final_eco_hold_*), and the listed cells are those whose input one of them now drives; none is moved or resized"
