@@ -4,11 +4,11 @@ Closure record
 The subsystem is built in two revisions in one frozen outline. The base
 revision is the design as specified. The final revision adds the relaxed-ordering
 and ID-based-ordering pass rules to the adapter (``eco/``). Its hub is the base
-hub, and its top is the base top's routed database finished again with the
-final adapters' views and layouts. Every figure below names the sign-off run and
-the commit that made it. The sign-off command's whole runs are the only
-verdicts. The project's own checks (``doc/checks.rst``) cover what it leaves
-out.
+hub, and its top is the base top's routed database taken through an ECO stage
+with the final adapters' views, then filled and merged with the final adapters'
+layouts. Every figure below names the sign-off run and the commit that made it.
+The sign-off command's whole runs are the only verdicts. The project's own
+checks (``doc/checks.rst``) cover what it leaves out.
 
 Paths that touch the SRAMs are estimates, because the SRAMs have a typical view
 only. They carry a 10% derate of their own in every corner (specification,
@@ -22,97 +22,121 @@ State at this record
 =================== ============ ================================================
 level               revision     state
 =================== ============ ================================================
-pta_hub             both         SIGNOFF PASS, run ``pta_hub-base`` at 649f0a9
-pta_adapter         base         SIGNOFF FAIL at 649f0a9 on the rtl check alone;
-                                 fixed in the RTL at 32ab08b, whole run not made
-pta_adapter         final        SIGNOFF FAIL at 649f0a9 on the rtl check alone;
-                                 same cause, whole run not made since
-pta_top             base         SIGNOFF FAIL at 649f0a9 on slack (the fabric
-                                 window) and on levels (the adapter's run)
-pta_top             final        SIGNOFF FAIL at 649f0a9 on slack, one slew item,
-                                 frozen and levels
+pta_adapter         base         SIGNOFF PASS, run ``pta_adapter-base`` at 260e055
+pta_adapter         final        SIGNOFF PASS, run ``pta_adapter-final`` at 260e055
+pta_hub             both         SIGNOFF PASS, run ``pta_hub-base`` at c5fb671
+pta_top             base         SIGNOFF OPEN at 303e388: slack open on the
+                                 fabric window alone, 28 checks passed
+pta_top             final        SIGNOFF OPEN at 5d84145: slack open on the
+                                 fabric window alone, 29 checks passed
 =================== ============ ================================================
 
-The runs at 649f0a9 are the steps of ``make signoff`` (layouts of both
-revisions, the three partition runs side by side at four threads, then the base
-top at twelve), run in a clean clone with an empty build folder. The final top
-run followed, at twelve threads.
+The runs are the steps of ``make signoff`` in one clean clone with an empty
+build folder. Every layout of both revisions was built at 260e055 (664 s).
+The hub and both tops were laid out again after the hub's tree spacing
+(c5fb671) and the final top's ECO stage (8a20efb) came in, and the final top
+once more after the stage's repairs of run 019 (5d84145). The adapters'
+layouts were kept, since nothing that they are built from changed. The three
+partition runs went side by side at four threads, the tops one after the
+other at twelve. A run's commit is the clone's checkout when it started, and
+each level's inputs at that commit are those of the release.
 
 Partitions
 ----------
 
-The rtl check compares the routed netlist with the RTL register by register. At
-649f0a9 it paired no register of the RTL with path 0's ``received_q`` in the
-adapter's framing stage, and found 23 registers (``close_dwords``,
-``discard_dwords``, ``frame_kind0``, ``frame_kind1``, ``frame_position``,
-``frame_write``) whose next states differ through them. In the final adapter the
-same stage left 457 registers unpaired and 239 differing further on. The
-framing stage indexes its per-path arrays, three entries each, with a 2-bit
-path, and a record that names path 3 (which the parser never sends) wrote out of
-range. The language makes such a write do nothing, and synthesis had resolved
-it otherwise. The arrays now have a fourth entry that nothing reads back into
-the registers (32ab08b). On a layout of that commit the check passed (``--only
-rtl,equiv,structure,size``, four checks passed, 814 of 17,990 compare points
-resting on 64 random runs of 20,000 cycles, no difference).
-
-Every other check of both adapter runs passed at 649f0a9: timing in both modes
-at every corner, electrical, clocks, IR, power, DRC on the deck's sampled
-windows, LVS by the metal trace, the bench, gate-level simulation, coverage and
-mutants, and for the final adapter the frozen outline and the two bench goals.
+Every check of the three partition runs passed: timing in both modes at every
+corner, electrical, clocks, IR, power, DRC on the deck's sampled windows, LVS
+by the metal trace, the bench, gate-level simulation, coverage and mutants,
+equivalence and the rtl check, and for the final adapter the frozen outline
+and the two bench goals. The rtl check passes since the framing fix (run 017).
+The hub's tree now has its buffers at most 60 um apart (run 018), which cost
+the hub 15 ps of its own setup margin (+21.4 ps at 649f0a9, +6.4 ps now).
 
 .. include:: closure_figures.rst
 
 Top level
 ---------
 
-The base top's whole run at 649f0a9 passed 27 checks, DRC on the deck's
+The base top's whole run (303e388) passed 28 checks, DRC on the deck's
 sampled windows, LVS by the metal trace, IR (0.55% on VDD, 0.55% on VSS, at
 most 2% at the bump pattern), power (209.0 mW on the workload, each partition
-counted with its own run's power), the bench, gate-level simulation, coverage
-and mutants among them. It failed two checks:
+counted with its own run's power), levels (both partitions' runs pass on the
+same GDS and RTL), the bench, gate-level simulation, coverage and mutants
+among them. Its slack check is open on the fabric window alone: setup at SS
+-4.2 ps on fab_dn_data[190] into u_hub (2 of 12,488 endpoints, -4.7 ps in
+all), and hold at FF -1.5 ps on fab_dn_data[152] into u_hub (3 endpoints,
+-3.0 ps in all), in both modes. Neither path has a cell besides the held port
+buffer.
 
-- slack: setup at SS -6.1 ps on fab_dn_data[122] into u_hub (10 of 12,488
-  endpoints, -26.4 ps in all), and hold at FF -9.3 ps on fab_dn_valid into
-  u_hub, in both modes. The setup path runs through a 36 ps hold buffer
-  (BUFx2, ``hold6497``) that the flow's hold repair put ahead of the held port
-  buffer. fab_dn_valid has no hold buffer: the flow's repair, with 5 ps of hold
-  margin on its own extraction, saw no miss there. The window on the fabric
-  inputs is the one of finding DR-21, now closed from the other side.
-- levels: the base adapter's run had failed (rtl check, above).
+The final top's whole run (5d84145) reads the base top's routed database with
+the final adapters' views, after the ECO stage of run 019 (13 buffers beside
+final adapter pins near their slew limit, 4 delay cells before the adapters'
+tp_tx_ready inputs). It passed 29 checks: frozen (the ECO stage's 17 cells and the 14 cells whose
+input they now drive excepted; no cell moved, resized or removed),
+electrical, DRC, LVS, IR (0.55% on VDD, 0.55% on VSS), power (210.5 mW) and
+levels among them. Its slack check is open on the same fabric window as the
+base top's, with the same figures; the transport inputs into the final
+adapters meet hold at FF with the ECO stage's delay cells.
 
-Flat timing of the same layouts (both netlists and their sign-off SPEF,
-``scripts/flat_timing.sh``) read the fabric inputs at +0.8 ps of setup at SS
-and -5.6 ps of hold at FF, on the same two ports, and the transport inputs at
-+17.0 ps of setup at SS. Adapters 2 and 3 are clocked 24 and 28 ps before the
-top's own registers at SS (register means).
+Flat timing of the base layouts (both netlists and their sign-off SPEF,
+``scripts/flat_timing.sh``) counts port delays from the mean of every level's
+registers, which the top's tree puts 14.9 ps after the top's own mean at SS
+and 28.1 ps after it at FF, since it clocks the adapters 10 to 34 ps (SS) and
+24 to 41 ps (FF) after the top's registers. It reads setup at SS at -18.5 ps
+on fab_dn_data[190] and -1.1 ps on tp3_tx_ready, and passes at FF (hold
++11.6 ps, +17.6 ps on the fabric inputs, +19.4 ps on the transport inputs).
+On the final layouts it reads -18.1 ps and -11.0 ps at SS on the same two
+inputs (tp3_tx_ready now behind the ECO stage's delay cell) and passes at FF
+(hold +11.6 ps).
 
-The hub's registers sit 7 ps before the top's mean at SS and 23 ps after it at
-FF (flat timing's register means), so the fabric inputs lose about 30 ps of
-window between the corners. One trial, not kept, moved that margin into the
-hub's own run (fabric inputs 20 ps early at min, and 20 ps instead of 42 late
-at max) and rebuilt the hub and the top from d8f6aec: the top's hold then
-passed, but its setup missed by 60.9 ps on 212 fabric endpoints, the hub's own
-setup fell to +7.7 ps, and two of the hub's hold buffers broke the slew limit
-(runs with ``--only slack,electrical``). The window is narrower than the
-corner swing of the two trees, so the repair needs the top's tree to clock the
-hub alike at both corners, not a different split of the budget.
+The fabric window
+~~~~~~~~~~~~~~~~~
 
-The final top's whole run at 649f0a9 reads the base top's routed database with
-the final adapters' views. It failed the same slack items (three hold endpoints
-at FF, -11.0 ps in all), and its electrical check, with one pin over its slew
-limit: u_adapter0/cfg_dllp_tx_data[19], 295.7 ps against 285.9 ps at SS, since
-the final adapter's input differs from the base's. Two checks of its
-configuration failed as well: frozen, because its start (the base top's DEF)
-has the same content as the final top's DEF, which the check takes as the
-layout itself, and levels, because the hub GDS that the final top merges was
-built from the patched copy, and the hub's run judged the base build's GDS.
-Its other 26 checks passed, DRC and IR among them.
+Every input from the fabric runs from its port through one port buffer into
+the hub, so its window is set by the clocks: the input delay counts from the
+top's mean register arrival, and the capture is the hub's clock pin plus the
+hub's own tree, which its timing view carries. With the stock spacing the
+hub's tree had few buffers and long wires, whose delay scales less from SS to
+FF than the top's cells, and the hub was late at FF. At 260e055 the top missed
+by 14.7 ps of setup and 27.9 ps of hold. With the hub's buffers at most 60 um
+apart the misses are 4.2 and 1.5 ps. The top's tree insertion, on which the
+5% OCV acts without common-path credit against the input reference, moved
+from 568 to 840 ps at SS between builds of the trials, and with it the
+window. Per input the window of the worst inputs is 4 to 9 ps wide. Run 018
+gives the trials: three tree spacings of the hub, the top's tree without delay
+cells, a larger hold margin in the top's routed repair, and a per-input ECO
+(the port buffer beside its port gains 11.5 ps of setup for 4.1 ps of hold on
+one input, but a neighbouring input moved by 2.7 ps and no cell step was fine
+enough for another). Before them, run 014 and a trial that moved the fabric
+margin into the hub's own run had not closed it either.
+
+Mutant survivors
+----------------
+
+Every mutants check passed its rate, and each left survivors, for which no
+better test has been written yet (the run's mutants.csv names each):
+
+================= ======================== ================================================
+run               caught (all, control)    surviving mutants, by the logic they reach
+================= ======================== ================================================
+pta_adapter-base  27 of 30, 17 of 20       tracker wait mask, segmenter DLLP take and read
+                                           request, parser kind reset, issue restart reset,
+                                           control drained
+pta_adapter-final 27 of 30, 17 of 20       tracker pass rule (posted ID compare), and the
+                                           same segmenter, parser, issue and control ones
+pta_hub-base      29 of 30, 17 of 20       downstream flush discard, queue class shift (two),
+                                           queue entry count
+pta_top-base      27 of 30, 19 of 20       adapter 3 stage occupancy, hub first-dword
+                                           length constant, adapter 1 reset of its DLLP
+                                           status, adapter 3 segmenter advance
+pta_top-final     27 of 30, 19 of 20       the same four as the base top's, in the final
+                                           RTL
+================= ======================== ================================================
 
 Project checks
 --------------
 
-On the layouts of 649f0a9 (``make signoff-checks-base`` in the same clone, and
-the final revision's checks one by one):
+On the layouts of these runs, in the same clone:
 
 ============================== ===================================================
 check                          result
@@ -120,26 +144,30 @@ check                          result
 outline comparison             PASS at pta_adapter, pta_hub and pta_top: die,
                                core, pins and pin order, the five partition
                                places and every SRAM place, rows, power grid
-final adapter's utilization    52.0% placed, 54.1% with hold buffers and the
+final adapter's utilization    52.2% placed, 54.3% with hold buffers and the
                                clock tree, against about 55% (floorplan check on
                                the routed DEF)
-SLVT share                     0% at every level of the base revision
-scan shift                     PASS: adapter 4 chains (5,720 flops), hub 4
+SLVT share                     0% at every level of both revisions
+scan shift, base               PASS: adapter 4 chains (5,720 flops), hub 4
                                chains (5,295), top 22 chains (32,586)
-flat timing, SS                PASS: setup +0.8 ps (fab_dn_data[122]), hold +33.0 ps
-flat timing, FF                FAIL: hold -5.6 ps (fab_dn_valid into u_hub)
-four-state reset run           PASS, gates open and closed
-final: SLVT share              0% at every level of the final revision
-final: scan shift              PASS: final adapter 4 chains (5,912 flops), final
+scan shift, final              PASS: final adapter 4 chains (5,912 flops), final
                                top 22 chains (33,354)
-final: flat timing, SS         FAIL: setup -5.9 ps (fab_dn_data[122] into u_hub)
+four-state reset run           PASS for both revisions, gates open and closed
+flat timing, base              FAIL at SS: setup -18.5 ps (fab_dn_data[190]),
+                               -1.1 ps (tp3_tx_ready); PASS at FF: hold +11.6 ps
+flat timing, final             FAIL at SS: setup -18.1 ps (fab_dn_data[190]),
+                               -11.0 ps (tp3_tx_ready); PASS at FF: hold +11.6 ps
 ============================== ===================================================
 
 Not run
 -------
 
-- A whole sign-off run of any level at 32ab08b or later (the new slot reserve
-  of run 015 and the framing fix).
-- Flat timing at FF and the four-state run of the final revision: started on
-  the 649f0a9 layouts after the final top's run, and stopped unfinished when
-  the working session ended.
+- ``signoff run --release`` at any level, since the fabric misses stand in
+  the pending list.
+- ``make signoff`` in one piece: its steps were run one by one in the clone,
+  as above. The hub's run was stopped ten minutes in and started again, since
+  the final revision's hub step had written the base hub's GDS again (the same
+  layout, a new time stamp) while it ran. The final top's first run was
+  stopped after its electrical and slack checks had failed (run 019).
+- CI on a clean clone (the CI service passed the landing of 260e055 in
+  1,296 s).

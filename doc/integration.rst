@@ -146,16 +146,14 @@ PASS is written into the manifest and does not stop the target, because a
 revision that is not signed off is still handed over from its best routed
 database.
 
-At commit b437b06 ``make handoff`` made all 33 views of the base revision in about
-25 s, from the sign-off runs of ``make signoff`` at a61d99e, each of which gave
-SIGNOFF PASS. It failed on the final revision, of which it made 13 views: the
-final adapter's GDS and netlist and the hub's eleven. The final adapter's abstract
-and sign-off run and the whole final top did not exist yet, so its other nine
-views and all eleven of the top's are missing. The final adapter's timing views
-and constraints were made once, from a sign-off run of its extraction alone, to
-try the rules. The target was seen to fail with every sign-off run pointed at an
-empty folder, with one timing view emptied, and with the final adapter's GDS given
-in place of the base adapter's.
+For release 1.0 ``make handoff`` made all 33 views of each revision from the
+sign-off runs of the release (the partitions' at 260e055 and c5fb671, the
+tops' at 303e388 and 5d84145), in the clone that made them. The manifests
+record the partitions' runs as PASS and both tops' as OPEN, on the fabric
+window that the closure record describes. At commit b437b06 the target had
+been seen to fail with every sign-off run pointed at an empty folder, with one
+timing view emptied, and with the final adapter's GDS given in place of the
+base adapter's.
 
 Clocks
 ------

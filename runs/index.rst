@@ -4,9 +4,9 @@ Runs
 Placed figures at SS with ideal clocks; overflow is the global-route trial of
 the placement (tracks, and the share of the die over 100%); the DRC count is a
 detailed-route trial of the placement without a clock tree, where one was run.
-Rows of runs 008, 010, 011 and 016 at the routed stage give the sign-off command's
+Rows of runs 008, 010, 011, 016 and 018 at the routed stage give the sign-off command's
 slack (setup at SS, hold at the worst corner) and the flow's global-route
-overflow and router faults (run 016: the sign-off router-violation count). Rows of run 013 give the flow's two-corner view
+overflow and router faults (runs 016 and 018: the sign-off router-violation count). Rows of run 013 give the flow's two-corner view
 after the round of repair on the extracted routes.
 
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
@@ -44,6 +44,11 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 016 pta_hub     routed        +21.4    0        +14.2     not read       0         4,247 um2        649f0a9
 016 pta_top     routed        -6.1     -26.4    -9.3      not read       0         3,019 um2        649f0a9
 016 pta_top     routed        -6.1     -26.4    -9.3      not read       0         3,019 um2        649f0a9, final
+018 pta_adapter routed        +17.2    0        +14.0     not read       0         4,632 um2        260e055
+018 pta_adapter routed        +14.6    0        +13.6     not read       0         4,765 um2        260e055, final
+018 pta_hub     routed        +6.4     0        +12.4     not read       0         4,323 um2        c5fb671
+018 pta_top     routed        -4.2     -4.7     -1.5      not read       0         3,076 um2        303e388
+019 pta_top     routed        -4.2     -4.7     -1.5      not read       0         3,077 um2        5d84145, final
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -65,3 +70,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 016-port-buffers
 - 017-framing-path-three
 - 018-hub-tree-and-fabric-window
+- 019-final-top-eco

@@ -1,75 +1,75 @@
 name,figure,value
 pta_adapter-base,bench_cycles_per_posted_write,35.94
 pta_adapter-base,bench_grant_to_first_word_cycles,7
-pta_adapter-base,cell_area_um2,4611.64
+pta_adapter-base,cell_area_um2,4632.21
 pta_adapter-base,core_area_um2,13449
 pta_adapter-base,die_area_um2,13956.2
-pta_adapter-base,excepted_endpoints,1106
+pta_adapter-base,excepted_endpoints,1138
 pta_adapter-base,exceptions,5
-pta_adapter-base,hold_slack_ns,0.014087
+pta_adapter-base,hold_slack_ns,0.013967
 pta_adapter-base,max_delays_ns,8.71104
 pta_adapter-base,period_ns,0.8888
-pta_adapter-base,power_mw,37.601
-pta_adapter-base,setup_slack_ns,0.012797
-pta_adapter-base,synth_cells,26755
+pta_adapter-base,power_mw,37.5891
+pta_adapter-base,setup_slack_ns,0.017152
+pta_adapter-base,synth_cells,26942
 pta_adapter-base,timed_endpoints,24518
-pta_adapter-base,wire_length_um,210082
+pta_adapter-base,wire_length_um,206622
 pta_adapter-final,bench_cycles_per_posted_write,35.94
 pta_adapter-final,bench_grant_to_first_word_cycles,7
-pta_adapter-final,cell_area_um2,4746.59
+pta_adapter-final,cell_area_um2,4764.69
 pta_adapter-final,core_area_um2,13449
 pta_adapter-final,die_area_um2,13956.2
-pta_adapter-final,excepted_endpoints,1088
+pta_adapter-final,excepted_endpoints,1094
 pta_adapter-final,exceptions,5
-pta_adapter-final,hold_slack_ns,0.012788
+pta_adapter-final,hold_slack_ns,0.0136
 pta_adapter-final,max_delays_ns,8.71104
 pta_adapter-final,period_ns,0.8888
-pta_adapter-final,power_mw,37.9963
-pta_adapter-final,setup_slack_ns,0.029167
-pta_adapter-final,synth_cells,27233
+pta_adapter-final,power_mw,37.9576
+pta_adapter-final,setup_slack_ns,0.014644
+pta_adapter-final,synth_cells,27489
 pta_adapter-final,timed_endpoints,25286
-pta_adapter-final,wire_length_um,212453
+pta_adapter-final,wire_length_um,214573
 pta_hub-base,bench_cycles_per_posted_write,35.94
 pta_hub-base,bench_grant_to_first_word_cycles,7
-pta_hub-base,cell_area_um2,4246.88
+pta_hub-base,cell_area_um2,4323.25
 pta_hub-base,core_area_um2,21378.5
 pta_hub-base,die_area_um2,22271.7
 pta_hub-base,excepted_endpoints,0
 pta_hub-base,exceptions,4
-pta_hub-base,hold_slack_ns,0.014159
+pta_hub-base,hold_slack_ns,0.012395
 pta_hub-base,period_ns,0.8888
-pta_hub-base,power_mw,51.2518
-pta_hub-base,setup_slack_ns,0.021398
+pta_hub-base,power_mw,51.3627
+pta_hub-base,setup_slack_ns,0.006403
 pta_hub-base,synth_cells,21085
 pta_hub-base,timed_endpoints,28042
-pta_hub-base,wire_length_um,438801
+pta_hub-base,wire_length_um,438435
 pta_top-base,bench_cycles_per_posted_write,35.94
 pta_top-base,bench_grant_to_first_word_cycles,7
-pta_top-base,cell_area_um2,3018.99
+pta_top-base,cell_area_um2,3075.84
 pta_top-base,core_area_um2,133677
 pta_top-base,die_area_um2,135432
 pta_top-base,excepted_endpoints,380
 pta_top-base,exceptions,10
-pta_top-base,hold_slack_ns,-0.00929
+pta_top-base,hold_slack_ns,-0.001492
 pta_top-base,max_delays_ns,0.8888
 pta_top-base,period_ns,0.8888
-pta_top-base,power_mw,209.048
-pta_top-base,setup_slack_ns,-0.006138
-pta_top-base,synth_cells,14560
+pta_top-base,power_mw,209.035
+pta_top-base,setup_slack_ns,-0.004242
+pta_top-base,synth_cells,15421
 pta_top-base,timed_endpoints,26170
-pta_top-base,wire_length_um,406034
+pta_top-base,wire_length_um,408677
 pta_top-final,bench_cycles_per_posted_write,35.94
 pta_top-final,bench_grant_to_first_word_cycles,7
-pta_top-final,cell_area_um2,3018.99
+pta_top-final,cell_area_um2,3077.4
 pta_top-final,core_area_um2,133677
 pta_top-final,die_area_um2,135432
 pta_top-final,excepted_endpoints,380
 pta_top-final,exceptions,10
-pta_top-final,hold_slack_ns,-0.00929
+pta_top-final,hold_slack_ns,-0.001492
 pta_top-final,max_delays_ns,0.8888
 pta_top-final,period_ns,0.8888
-pta_top-final,power_mw,159.377
-pta_top-final,setup_slack_ns,-0.006138
-pta_top-final,synth_cells,14560
+pta_top-final,power_mw,210.509
+pta_top-final,setup_slack_ns,-0.004242
+pta_top-final,synth_cells,15421
 pta_top-final,timed_endpoints,26170
-pta_top-final,wire_length_um,406034
+pta_top-final,wire_length_um,408687
