@@ -169,5 +169,3 @@ Not run
   the final revision's hub step had written the base hub's GDS again (the same
   layout, a new time stamp) while it ran. The final top's first run was
   stopped after its electrical and slack checks had failed (run 019).
-- CI on a clean clone (the CI service passed the landing of 260e055 in
-  1,296 s).
