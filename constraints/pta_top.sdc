@@ -78,6 +78,15 @@ if {$mode eq "shift"} {
 } else {
   set_input_delay {*}$outside -max 320 $transport_inputs
   set_input_delay {*}$outside -min 0 $transport_inputs
+  if {$mode eq "flow"} {
+    # The router's extraction puts the adapters' clock pins 8 to 16 ps earlier
+    # at SS and 2 to 8 ps earlier at FF than sign-off's (run 020). Timed as
+    # given, the transport inputs kept too little hold at FF and their setup
+    # at SS held up the repair, so the flow moves both bounds toward
+    # sign-off's view.
+    set_input_delay {*}$outside -max [expr {320 - 12}] $transport_inputs
+    set_input_delay {*}$outside -min -4 $transport_inputs
+  }
   set_output_delay {*}$outside -max 355 $transport_outputs
   set_output_delay {*}$outside -min 0 $transport_outputs
 

@@ -75,6 +75,11 @@ detailed_placement
 
 source $::env(FLOW_DIR)/port_buffers.tcl
 
+# partition clock gates on branches of cells (the top only)
+if {[info exists ::env(CLOCK_BRANCHES)]} {
+  source $::env(FLOW_DIR)/clock_branch.tcl
+}
+
 # Port budgets count from the registers' mean clock arrival once the tree is
 # built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1

@@ -28,6 +28,11 @@ export PLACE_DENSITY = 0.55
 # at SS and up to 10 ps late at FF (run 014). Tree cells stand at most 60 um
 # apart.
 export CTS_ARGS = -max_skew 25 -max_sink_slew 75 -sink_clustering_max_diameter 40 -distance_between_buffers 60
+# The hub's clock gate hangs on the trunk, whose long wires scale less from SS
+# to FF than the top's register branches. Fed from the root through five
+# BUFx4f, the hub's registers move later at SS and earlier at FF against the
+# top's (run 020).
+export CLOCK_BRANCHES = u_hub 1 BUFx4f_ASAP7_75t_R 6
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top_layer_rc.tcl
 export SLOW_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ss.lib))
 export FAST_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ff.lib))
@@ -39,6 +44,11 @@ export ADDITIONAL_GDS = $(WORK_HOME)/../pta_adapter/results/asap7/pta_adapter/$(
 # buffers took the global route from 2,425 tracks of overflow to 711,350.
 # Repair after placement and after the tree stands.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The top has no SRAM, and its routed round repairs hold on extracted wires.
+# With the partitions' 15 ps before routing, repair padded fabric and
+# transport inputs that sign-off found in time, at 2.2 times the cost in setup
+# at SS (run 020).
+export HOLD_SLACK_MARGIN = 5
 # Setup slack kept in hand by the repairs after the tree and on the routes.
 # Without it, hold repair at FF spent the slack of fabric and transport inputs
 # down to nothing in the flow's two-corner view (a hold buffer of 39 ps at SS
