@@ -185,7 +185,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rule,$(level))))
 # clock tree, routing, fill, extraction and GDS. The flow follows file dates
 # only, so the stages from the tree on are cleared when their scripts and
 # settings change in content.
-ROUTE_INPUTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/port_buffers.tcl flow/eco_route.tcl flow/common.mk
+ROUTE_INPUTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_branch.tcl flow/port_buffers.tcl flow/eco_route.tcl flow/common.mk
 
 define route_rule
 .PHONY: route-$(1)
