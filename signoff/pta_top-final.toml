@@ -16,7 +16,8 @@ rev = "final"
 [frozen]
 start = "build/flow-final/pta_top/results/asap7/pta_top/final/5_2_route_base.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline"]
-except = ["final_eco_*", "load_slew4339", "rebuffer1744", "rebuffer1774", "rebuffer1817", "rebuffer1824",
-          "rebuffer3232", "rebuffer3332", "rebuffer3438", "rebuffer3450", "rebuffer3451",
+except = ["final_eco_*", "g_adapter_relay[2].u_relay.sts_dllp_rx_data_out[6]$_DFF_P_",
+          "load_slew4304", "load_slew4335", "rebuffer1736", "rebuffer1737", "rebuffer1739",
+          "rebuffer1774", "rebuffer1824", "rebuffer3452",
           "u_adapter0", "u_adapter1", "u_adapter2", "u_adapter3"]
 reason = "the final revision changes only the adapters' netlists and layouts; the ECO stage adds buffers beside final adapter pins near a slew limit (final_eco_slew_*) and delay cells before final adapter inputs near a hold miss at FF (final_eco_hold_*), and the listed cells are those whose input one of them now drives; none is moved or resized"
