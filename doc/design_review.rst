@@ -264,10 +264,17 @@ the final revision's closure.
        (20 and 42 ps, max only) in the partitions' own runs; the delay cells
        of DR-22 for hold; the hub's tree buffers at most 60 um apart, since
        its long tree wires scaled less between the corners than the top's
-       cells. The fabric window at the top still misses by a few ps (setup
-       -4.2 ps at SS, hold -1.5 ps at FF), which signoff/pending lists.
-     - runs 014 and 018; flat timing at SS and FF in ``make signoff``, both
-       revisions
+       cells; the hub's clock gate fed from the top's root through six
+       BUFx4f, which scale as the top's register branches do, so that the
+       hub is later at SS and earlier at FF against the top's registers
+       (fabric +7.6 ps setup at SS and +9.5 ps hold at FF in the timing-only
+       run of the kept layout); the transport inputs' bounds moved in the
+       flow by the router's extraction offset against sign-off's. Flat
+       timing still misses at SS on the fabric and transport inputs, since it
+       counts from the mean of every level's registers, which stands 16 ps
+       after the top's own; signoff/pending lists it.
+     - runs 014, 018 and 020; the top's sign-off slack check and flat timing
+       at SS and FF in ``make signoff``, both revisions
    * - DR-22
      - Hold repair used the kit's HB delay cells, which the flow's list of
        barred cells names, because the routed-ECO hook ran without that list.

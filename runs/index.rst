@@ -71,3 +71,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 017-framing-path-three
 - 018-hub-tree-and-fabric-window
 - 019-final-top-eco
+- 020-hub-clock-branch
