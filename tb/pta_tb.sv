@@ -1354,6 +1354,40 @@ module pta_tb;
     if (value[12])
       fail("IRQ_STATUS[12] not cleared by writing 1");
     marker_and_path_errors();
+    debit_reports_in_both_halves();
+  endtask
+
+  // Far side 2 reports four posted lines lost, once with the report's header in half 0
+  // of a word and once in half 1, its payload then in half 0 of the next word. Each
+  // report is a credit resynchronization, and the grant that answers it gives the far
+  // side its whole initial credit back.
+  task automatic debit_reports_in_both_halves();
+    logic [65:0] words[$];
+    logic [31:0] header;
+    logic [31:0] report;
+    int lines [3];
+    int packets [3];
+    lines = '{4, 0, 0};
+    packets = '{0, 0, 0};
+    header = {PATH_DEBIT, 1'b1, 1'b1, 2'b00, 8'd1, 16'd0};
+    for (int half = 0; half < 2; half++) begin
+      report = {4'd1, 12'd0, far[2].tx_debit[CLASS_P] + 16'd4};
+      words.delete();
+      if (half == 0) begin
+        words.push_back({2'b01, report, header});
+      end else begin
+        words.push_back({2'b10, header, 32'd0});
+        words.push_back({2'b00, 32'd0, report});
+      end
+      far[2].queue_words(words, lines, packets);
+      drain(1000, $sformatf("errors, debit report in half %0d", half));
+      wait_cycles(100);
+      if (far[2].tx_limit[CLASS_P] - far[2].tx_debit[CLASS_P] != far[2].initial_credit[CLASS_P])
+        fail($sformatf("far side 2: %0d posted credits after a debit report in half %0d, expected its %0d",
+                       far[2].tx_limit[CLASS_P] - far[2].tx_debit[CLASS_P], half, far[2].initial_credit[CLASS_P]));
+    end
+    reg_expect(adapter_register(2, AD_RESYNC_COUNT), 32'hFFFF_FFFF, 2, "port 2 debit reports in both halves");
+    expect_clean_adapter(2, "errors, debit reports in both halves");
   endtask
 
   // port 0 starts each case from an idle link, so a packet header lands in half 0
