@@ -1564,6 +1564,38 @@ module pta_tb;
       expect_clean_adapter(port, "starve");
     posted_past_waiting();
     debit_report_timing();
+    debit_after_restart();
+  endtask
+
+  // Port 0's request path has debited its reads. Enabled again with no credits, it
+  // reports only what it has debited since that enable, so the report that a refused
+  // read causes carries a total of 0.
+  task automatic debit_after_restart();
+    int reported;
+    far[0].hold_grant[CLASS_NP] = 1;
+    far[0].space[CLASS_NP] = 16'd0;
+    reg_write(adapter_register(0, AD_CTRL), 32'h0000_000B);
+    reg_write(adapter_register(0, AD_CREDIT_NP), 32'd0);
+    reg_write(adapter_register(0, AD_CTRL), 32'h0000_000F);
+    far[0].restart_path(CLASS_NP);
+    far[0].clear_records();
+    fabric.send(memory_read(next_serial(), port_address(0, 32'h0040_0000), 1));
+    reported = -1;
+    for (int waited = 0; waited < 2 * DEBIT_REPORT_CYCLES && reported < 0; waited++) begin
+      foreach (far[0].debit_path[index])
+        if (reported < 0 && far[0].debit_path[index] == CLASS_NP)
+          reported = index;
+      @(negedge clk);
+    end
+    if (reported < 0)
+      fail("port 0: no debit report for a read refused for credits after the path's enable");
+    else if (far[0].debit_received[reported] != 16'd0)
+      fail($sformatf("port 0: debit report of %0d on a path that has sent nothing since its enable",
+                     far[0].debit_received[reported]));
+    far[0].hold_grant[CLASS_NP] = 0;
+    far[0].add_credit(CLASS_NP, SPACE_NP);
+    drain(2000, "debit report after a path enable");
+    expect_clean_adapter(0, "debit report after a path enable");
   endtask
 
   // Port 2 has no request or completion credits. Its adapter takes WAITING_IN_TRACKER
