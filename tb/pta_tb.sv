@@ -2443,6 +2443,7 @@ module pta_tb;
       far[port].queue_tlp(upstream_tlp(port, index % 3));
     end
     drain(4000, "flush, new device");
+    no_unwritten_dllp(port, "flush, new device");
   endtask
 
   // Port 0's far side holds its grants, so reads beyond the adapter's credits wait in its
@@ -2473,44 +2474,123 @@ module pta_tb;
     expect_clean_adapter(port, "flush, reads waiting");
   endtask
 
-  // Adapter 2 is disabled with its path enables left set, so its sequence numbers and
+  // Adapter N is disabled with its path enables left set, so its sequence numbers and
   // credits restart only through the flush. While it is disabled the hub still routes to
   // the port, and the port's queue at the hub fills to all 16 descriptors (4 posted, 8
-  // requests, 4 completions) without holding fab_dn for other ports. The adapter then
-  // comes back with the port enable alone and takes them all.
-  task automatic flush_with_paths_kept();
+  // requests, 4 completions, in turns) without holding fab_dn for other ports. A fifth
+  // posted write then finds the posted queue full, so it holds fab_dn and a TLP for the
+  // next port behind it. The adapter comes back with the port enable alone and takes
+  // them all.
+  task automatic flush_with_paths_kept(int port);
     pta_tb_tlp other;
+    pta_tb_tlp behind;
+    int neighbour;
+    neighbour = (port + 1) % 4;
     for (int index = 0; index < 3; index++)
       for (int kind = 0; kind < 3; kind++) begin
-        fabric.send(downstream_tlp(2, kind));
-        far[2].queue_tlp(upstream_tlp(2, kind));
+        fabric.send(downstream_tlp(port, kind));
+        far[port].queue_tlp(upstream_tlp(port, kind));
       end
     drain(3000, "flush with paths kept, before");
-    far[2].link_up = 0;
-    reg_write(adapter_register(2, AD_CTRL), 32'h0000_000E);
-    reg_poll(adapter_register(2, AD_STATUS), 32'h1, 32'h1, 40, "adapter 2 flushed with its paths enabled");
-    far[2].clear_records();
+    far[port].link_up = 0;
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000E);
+    reg_poll(adapter_register(port, AD_STATUS), 32'h1, 32'h1, 40, "adapter flushed with its paths enabled");
+    far[port].clear_records();
 
     for (int index = 0; index < 4; index++) begin
-      fabric.send(memory_write(next_serial(), port_address(2, 32'h0030_0000 + (32'(index) << 12)), 2, 16'h0000, 1));
-      fabric.send(memory_read(next_serial(), port_address(2, 32'h0031_0000 + (32'(index) << 12)), 1));
-      fabric.send(memory_read(next_serial(), port_address(2, 32'h0032_0000 + (32'(index) << 12)), 1));
-      fabric.send(completion(next_serial(), 16'h0000, device_id(2), 1));
+      fabric.send(memory_write(next_serial(), port_address(port, 32'h0030_0000 + (32'(index) << 12)), 2, 16'h0000, 1));
+      fabric.send(memory_read(next_serial(), port_address(port, 32'h0031_0000 + (32'(index) << 12)), 1));
+      fabric.send(memory_read(next_serial(), port_address(port, 32'h0032_0000 + (32'(index) << 12)), 1));
+      fabric.send(completion(next_serial(), 16'h0000, device_id(port), 1));
     end
-    other = memory_write(next_serial(), port_address(3, 32'h0030_0000), 1, 16'h0000, 1);
-    far[3].clear_records();
+    other = memory_write(next_serial(), port_address(neighbour, 32'h0030_0000), 1, 16'h0000, 1);
+    far[neighbour].clear_records();
     fabric.send(other);
-    wait_arrivals(3, 1, 300, "a TLP for port 3 behind 16 queued for disabled adapter 2");
-    if (far[2].arrivals.size() != 0)
-      fail("a TLP reached disabled adapter 2");
+    wait_arrivals(neighbour, 1, 300, $sformatf("a TLP for port %0d behind 16 queued for disabled adapter %0d",
+                                               neighbour, port));
+    if (far[port].arrivals.size() != 0)
+      fail($sformatf("a TLP reached disabled adapter %0d", port));
 
-    far[2].reinit(0);
-    far[2].link_up = 1;
-    reg_write(adapter_register(2, AD_CTRL), 32'h0000_000F);
+    behind = memory_write(next_serial(), port_address(neighbour, 32'h0030_1000), 1, 16'h0000, 1);
+    fabric.send(memory_write(next_serial(), port_address(port, 32'h0033_0000), 2, 16'h0000, 1));
+    fabric.send(behind);
+    wait_cycles(300);
+    foreach (far[neighbour].arrivals[arrival])
+      if (far[neighbour].arrivals[arrival].words == behind.words)
+        fail($sformatf("a TLP for port %0d passed a fifth posted write for the full posted queue of port %0d",
+                       neighbour, port));
+
+    far[port].reinit(0);
+    far[port].link_up = 1;
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
     for (int kind = 0; kind < 3; kind++)
-      far[2].queue_tlp(upstream_tlp(2, kind));
+      far[port].queue_tlp(upstream_tlp(port, kind));
     drain(3000, "flush with paths kept, after");
-    expect_clean_adapter(2, "flush with paths kept");
+    expect_clean_adapter(port, "flush with paths kept");
+    no_unwritten_dllp(port, "flush with paths kept");
+  endtask
+
+  // the flush run writes no DLLP, so a port must send none
+  function automatic void no_unwritten_dllp(int port, string where);
+    if (far[port].dllp_received.size() != 0)
+      fail($sformatf("%s: port %0d sent %0d DLLPs, none written", where, port, far[port].dllp_received.size()));
+  endfunction
+
+  // Adapter N is disabled while TLPs still stream to it on dn, so its intake is still
+  // finishing TLPs as the flush begins. Every TLP of the stream is 9 or 17 dwords long,
+  // the sizes whose LCRC takes longest to finish after the last beat. The writes and
+  // completions that the adapter took may be sent or dropped. With reads in the stream,
+  // the reads find no request credits and wait in the tracker, so that none is cut on
+  // tp_tx, and each read that it took is answered UR once. Without them the flush has
+  // no request to answer and clears at once. The hub keeps the rest of the stream
+  // queued for the port, and the adapter, enabled again, takes it after its flush and
+  // sends nothing else.
+  task automatic flush_in_stream(int port, bit reads);
+    int adapter_urs;
+    far[port].space[CLASS_NP] = 16'd0;
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000B);
+    reg_write(adapter_register(port, AD_CREDIT_NP), 32'd0);
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
+    far[port].restart_path(CLASS_NP);
+    adapter_urs = board.arrived_up[STREAM_ADAPTER_UR + port];
+    adapter_changing[port] = 1;
+    for (int index = 0; index < 40; index++) begin
+      fabric.send(memory_write(next_serial(), port_address(port, 32'h0040_0000 + (32'(index) << 12)),
+                               5 + 8 * (index % 2), 16'h0000, 1));
+      fabric.send(completion(next_serial(), 16'h0000, device_id(port), 6 + 8 * (index % 2)));
+      if (reads && index % 5 == 0)
+        fabric.send(memory_read(next_serial(), port_address(port, 32'h0048_0000 + (32'(index) << 12)), 1));
+    end
+    wait_cycles(30);
+    reg_write(adapter_register(port, AD_CTRL), 32'd0);
+    far[port].link_up = 0;
+    reg_poll(adapter_register(port, AD_STATUS), 32'h1, 32'h1, 40, "adapter flushed in a stream");
+    wait_cycles(200);
+    reg_expect(adapter_register(port, AD_FLUSH_UR_COUNT), 32'hFFFF_FFFF,
+               32'(board.arrived_up[STREAM_ADAPTER_UR + port] - adapter_urs),
+               "reads answered UR by the adapter in a stream");
+
+    // the hub sends the queued rest as soon as the adapter is enabled, so the far side
+    // starts over first
+    far[port].space[CLASS_NP] = 16'(SPACE_NP);
+    far[port].reinit(0);
+    reg_write(adapter_register(port, AD_CREDIT_NP), 32'(far[port].space[CLASS_NP]));
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_0001);
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
+    far[port].link_up = 1;
+    for (int waited = 0; waited < 2000 && fabric.busy() != 0; waited++)
+      @(negedge clk);
+    adapter_changing[port] = 0;
+    for (int index = 0; index < 6; index++) begin
+      fabric.send(downstream_tlp(port, index % 5));
+      far[port].queue_tlp(upstream_tlp(port, index % 3));
+    end
+    drain(3000, "after a flush in a stream");
+    wait_cycles(300);
+    no_unwritten_dllp(port, "after a flush in a stream");
+    void'(board.close_discards());
+    board.drop_optional();
+    expect_clean_adapter(port, "flush in a stream");
   endtask
 
   // One more TLP of a class than the adapter and the hub's queue can hold would wait in
@@ -2577,7 +2657,10 @@ module pta_tb;
       if (port != 1)
         expect_clean_adapter(port, "flush, other ports");
     flush_waiting_reads(0);
-    flush_with_paths_kept();
+    for (int port = 0; port < 4; port++)
+      flush_with_paths_kept(port);
+    flush_in_stream(3, 1);
+    flush_in_stream(2, 0);
   endtask
 
   // sequencer

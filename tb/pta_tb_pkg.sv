@@ -447,6 +447,9 @@ package pta_tb_pkg;
   logic [15:0] adapter_completer_id[4];
   // ports whose routing is changing: a tlp to them may take either outcome
   bit port_changing[4];
+  // ports being taken down, adapter first: a tlp to them may be dropped by either flush,
+  // and a request answered UR by the adapter or the hub
+  bit adapter_changing[4];
 
   function automatic void mirror_reset();
     hub_completer_id = 16'h0000;
@@ -461,6 +464,7 @@ package pta_tb_pkg;
       bus_subordinate[port] = '0;
       adapter_completer_id[port] = '0;
       port_changing[port] = 0;
+      adapter_changing[port] = 0;
     end
     for (int gate = 0; gate < 5; gate++)
       clock_enable[gate] = 1;
@@ -847,6 +851,16 @@ package pta_tb_pkg;
         expected_discards++;
       return;
     end
+    if (outcome_on == ROUTE_PORT && outcome_off == ROUTE_PORT && port_on == port_off && adapter_changing[port_on]) begin
+      group = board.new_group(tlp.tlp_class() != CLASS_NP);
+      board.expect_down(port_on, tlp, 1, group);
+      if (tlp.tlp_class() == CLASS_NP) begin
+        board.expect_up(STREAM_ADAPTER_UR + port_on, unsupported_completion(tlp, adapter_completer_id[port_on]), 1,
+                        group);
+        board.expect_up(STREAM_HUB_UR, unsupported_completion(tlp, hub_completer_id), 1, group);
+      end
+      return;
+    end
     if (outcome_on == outcome_off && port_on == port_off) begin
       if (outcome_on == ROUTE_PORT)
         board.expect_down(port_on, tlp);
@@ -859,6 +873,9 @@ package pta_tb_pkg;
     // a port that is being stopped or disabled may or may not take it
     group = board.new_group(outcome_off == ROUTE_DISCARD);
     board.expect_down(port_on, tlp, 1, group);
+    if (adapter_changing[port_on] && tlp.tlp_class() == CLASS_NP)
+      board.expect_up(STREAM_ADAPTER_UR + port_on, unsupported_completion(tlp, adapter_completer_id[port_on]), 1,
+                      group);
     if (outcome_off == ROUTE_PORT)
       board.expect_down(port_off, tlp, 1, group);
     else if (outcome_off == ROUTE_UR)
