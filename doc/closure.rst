@@ -25,21 +25,22 @@ level               revision     state
 pta_adapter         base         SIGNOFF PASS, run ``pta_adapter-base`` at 260e055
 pta_adapter         final        SIGNOFF PASS, run ``pta_adapter-final`` at 260e055
 pta_hub             both         SIGNOFF PASS, run ``pta_hub-base`` at c5fb671
-pta_top             base         SIGNOFF OPEN at 303e388: slack open on the
-                                 fabric window alone, 28 checks passed
-pta_top             final        SIGNOFF OPEN at 5d84145: slack open on the
-                                 fabric window alone, 29 checks passed
+pta_top             base         SIGNOFF PASS, run ``pta_top-base`` at 0d40869
+pta_top             final        SIGNOFF PASS, run ``pta_top-final`` at 0d40869
 =================== ============ ================================================
 
-The runs are the steps of ``make signoff`` in one clean clone with an empty
-build folder. Every layout of both revisions was built at 260e055 (664 s).
-The hub and both tops were laid out again after the hub's tree spacing
-(c5fb671) and the final top's ECO stage (8a20efb) came in, and the final top
-once more after the stage's repairs of run 019 (5d84145). The adapters'
-layouts were kept, since nothing that they are built from changed. The three
-partition runs went side by side at four threads, the tops one after the
-other at twelve. A run's commit is the clone's checkout when it started, and
-each level's inputs at that commit are those of the release.
+The partition runs are the steps of ``make signoff`` in one clean clone with
+an empty build folder. Every layout of both revisions was built there at
+260e055 (664 s), and the hub once more after its tree spacing (c5fb671). The
+three partition runs went side by side at four threads. The tops were laid
+out again in the same clone at 5da70d1, after the hub's clock branch of run
+020, and run one after the other at twelve threads from 0d40869, which adds
+only sign-off configuration and pending rows. That commit changes the flow
+scripts that every level reads, but not for the partitions: the hub laid out
+again from its tree at 5da70d1 gave the same netlist, DEF and database as the
+signed-off one, so the partitions' layouts and runs were kept, and their
+inputs equal those that their runs read (the runs' recorded input hashes).
+A run's commit is the clone's checkout when it started.
 
 Partitions
 ----------
@@ -57,37 +58,39 @@ the hub 15 ps of its own setup margin (+21.4 ps at 649f0a9, +6.4 ps now).
 Top level
 ---------
 
-The base top's whole run (303e388) passed 28 checks, DRC on the deck's
-sampled windows, LVS by the metal trace, IR (0.55% on VDD, 0.55% on VSS, at
-most 2% at the bump pattern), power (209.0 mW on the workload, each partition
-counted with its own run's power), levels (both partitions' runs pass on the
-same GDS and RTL), the bench, gate-level simulation, coverage and mutants
-among them. Its slack check is open on the fabric window alone: setup at SS
--4.2 ps on fab_dn_data[190] into u_hub (2 of 12,488 endpoints, -4.7 ps in
-all), and hold at FF -1.5 ps on fab_dn_data[152] into u_hub (3 endpoints,
--3.0 ps in all), in both modes. Neither path has a cell besides the held port
-buffer.
+The base top's whole run (0d40869) passed 29 checks, slack in both modes at
+every corner among them: setup +7.6 ps at SS, hold +7.8 ps at FF, the fabric
+inputs +7.6 ps setup and +9.5 ps hold, the transport inputs +13.3 ps setup and
++7.8 ps hold. It also passed DRC on the deck's sampled windows, LVS by the
+metal trace, IR (0.74% on VDD, 0.61% on VSS, at most 2% at the bump pattern),
+power (209.0 mW on the workload, each partition counted with its own run's
+power), clocks, levels (both partitions' runs pass on the same GDS and RTL),
+the bench, gate-level simulation, coverage and mutants.
 
-The final top's whole run (5d84145) reads the base top's routed database with
-the final adapters' views, after the ECO stage of run 019 (13 buffers beside
-final adapter pins near their slew limit, 4 delay cells before the adapters'
-tp_tx_ready inputs). It passed 29 checks: frozen (the ECO stage's 17 cells and the 14 cells whose
-input they now drive excepted; no cell moved, resized or removed),
-electrical, DRC, LVS, IR (0.55% on VDD, 0.55% on VSS), power (210.5 mW) and
-levels among them. Its slack check is open on the same fabric window as the
-base top's, with the same figures; the transport inputs into the final
-adapters meet hold at FF with the ECO stage's delay cells.
+The final top's whole run (0d40869) reads the base top's routed database with
+the final adapters' views, after the ECO stage of run 019, which added 12
+buffers beside final adapter pins near their slew limit and 3 delay cells
+before the final adapters' tp_tx_ready inputs. It passed 30 checks: slack
+(setup +7.6 ps at SS, hold +9.5 ps at FF; the fabric inputs as in the base,
+the transport inputs +9.5 ps setup and +9.9 ps hold), frozen (the ECO stage's
+cells and the 13 cells whose input they now drive excepted; no cell moved,
+resized or removed), electrical, DRC, LVS, IR (0.74% on VDD, 0.61% on VSS),
+power (210.5 mW), levels and both bench goals among them.
 
-Flat timing of the base layouts (both netlists and their sign-off SPEF,
-``scripts/flat_timing.sh``) counts port delays from the mean of every level's
-registers, which the top's tree puts 14.9 ps after the top's own mean at SS
-and 28.1 ps after it at FF, since it clocks the adapters 10 to 34 ps (SS) and
-24 to 41 ps (FF) after the top's registers. It reads setup at SS at -18.5 ps
-on fab_dn_data[190] and -1.1 ps on tp3_tx_ready, and passes at FF (hold
-+11.6 ps, +17.6 ps on the fabric inputs, +19.4 ps on the transport inputs).
-On the final layouts it reads -18.1 ps and -11.0 ps at SS on the same two
-inputs (tp3_tx_ready now behind the ECO stage's delay cell) and passes at FF
-(hold +11.6 ps).
+Flat timing (both netlists and their sign-off SPEF, ``scripts/flat_timing.sh``)
+counts port delays from the mean of every level's registers, which stands
+16.0 ps after the top's own mean at SS in the base layout. The hub's registers
+stand 35.9 ps after the top's there and the adapters' 6.5 to 30.5 ps. Flat
+timing of the base reads setup at SS at -19.2 ps on fab_dn_data[84] into the
+hub and -7.1 ps on tp0_tx_ready, and passes at FF (hold +9.7 ps, +23.5 ps on
+the fabric inputs, +21.1 ps on the transport inputs). The fabric path that
+misses carries two delay cells of the top's hold repair ahead of its port
+buffer (66 ps at SS), and its port buffer drives the wire into the hub at a
+95 ps slew. How much of the 26.8 ps between this path's flat slack and the
+top's own worst fabric setup comes from the reference, from the derates on
+the hub's own tree and from the slew was not broken down. On the final layouts flat timing reads setup
+at SS at -18.4 ps (fab_dn_data[84]) and -11.1 ps (tp2_tx_ready, behind the
+ECO stage's delay cell), and passes at FF (hold +9.7 ps).
 
 The fabric window
 ~~~~~~~~~~~~~~~~~
@@ -95,20 +98,18 @@ The fabric window
 Every input from the fabric runs from its port through one port buffer into
 the hub, so its window is set by the clocks: the input delay counts from the
 top's mean register arrival, and the capture is the hub's clock pin plus the
-hub's own tree, which its timing view carries. With the stock spacing the
-hub's tree had few buffers and long wires, whose delay scales less from SS to
-FF than the top's cells, and the hub was late at FF. At 260e055 the top missed
-by 14.7 ps of setup and 27.9 ps of hold. With the hub's buffers at most 60 um
-apart the misses are 4.2 and 1.5 ps. The top's tree insertion, on which the
-5% OCV acts without common-path credit against the input reference, moved
-from 568 to 840 ps at SS between builds of the trials, and with it the
-window. Per input the window of the worst inputs is 4 to 9 ps wide. Run 018
-gives the trials: three tree spacings of the hub, the top's tree without delay
-cells, a larger hold margin in the top's routed repair, and a per-input ECO
-(the port buffer beside its port gains 11.5 ps of setup for 4.1 ps of hold on
-one input, but a neighbouring input moved by 2.7 ps and no cell step was fine
-enough for another). Before them, run 014 and a trial that moved the fabric
-margin into the hub's own run had not closed it either.
+hub's own tree, which its timing view carries. The top's tree fed the hub's
+clock gate from its trunk, whose long wires scale less from SS to FF than the
+small cells ahead of the top's registers, so the hub was early at SS and late
+at FF against them (run 018: -4.2 ps setup, -1.5 ps hold after three hub tree
+spacings and other trials). The gate is now fed from the root buffer through
+six BUFx4f placed along the way (run 020), which moves the hub's pin 38 ps
+later at SS and 5.5 ps earlier at FF against the top's mean. With it the
+top's hold margin before routing is 5 ps, and the transport inputs' bounds in
+the flow are moved by the router's extraction offset against sign-off's.
+Single inputs still move by a delay cell (28 to 85 ps at SS) with each
+setting of repair, so the kept layout is one of fourteen trials, repeatable at
+four threads.
 
 Mutant survivors
 ----------------
@@ -146,26 +147,28 @@ outline comparison             PASS at pta_adapter, pta_hub and pta_top: die,
                                places and every SRAM place, rows, power grid
 final adapter's utilization    52.2% placed, 54.3% with hold buffers and the
                                clock tree, against about 55% (floorplan check on
-                               the routed DEF)
+                               the routed DEF, 260e055)
 SLVT share                     0% at every level of both revisions
 scan shift, base               PASS: adapter 4 chains (5,720 flops), hub 4
-                               chains (5,295), top 22 chains (32,586)
-scan shift, final              PASS: final adapter 4 chains (5,912 flops), final
-                               top 22 chains (33,354)
+                               chains (5,295), both at 260e055; top 22 chains
+                               (32,586) at 0d40869
+scan shift, final              PASS: final adapter 4 chains (5,912 flops) at
+                               260e055, final top 22 chains (33,354) at 0d40869
 four-state reset run           PASS for both revisions, gates open and closed
-flat timing, base              FAIL at SS: setup -18.5 ps (fab_dn_data[190]),
-                               -1.1 ps (tp3_tx_ready); PASS at FF: hold +11.6 ps
-flat timing, final             FAIL at SS: setup -18.1 ps (fab_dn_data[190]),
-                               -11.0 ps (tp3_tx_ready); PASS at FF: hold +11.6 ps
+                               (RTL, at 260e055; the RTL has not changed since)
+flat timing, base              FAIL at SS: setup -19.2 ps (fab_dn_data[84]),
+                               -7.1 ps (tp0_tx_ready); PASS at FF: hold +9.7 ps
+flat timing, final             FAIL at SS: setup -18.4 ps (fab_dn_data[84]),
+                               -11.1 ps (tp2_tx_ready); PASS at FF: hold +9.7 ps
 ============================== ===================================================
 
 Not run
 -------
 
-- ``signoff run --release`` at any level, since the fabric misses stand in
-  the pending list.
-- ``make signoff`` in one piece: its steps were run one by one in the clone,
-  as above. The hub's run was stopped ten minutes in and started again, since
-  the final revision's hub step had written the base hub's GDS again (the same
-  layout, a new time stamp) while it ran. The final top's first run was
-  stopped after its electrical and slack checks had failed (run 019).
+- ``signoff run --release`` at any level. Every run above passed, but a
+  release run repeats each whole run under the release bars (about four hours
+  for the five runs on this machine), which this record did not wait for.
+- ``make signoff`` in one piece. Its steps were run one by one in the clone:
+  the partitions' runs at 260e055 and c5fb671, then the tops at 0d40869. The
+  first start of the base top's run stopped when the disk filled and was
+  started again with an empty folder.

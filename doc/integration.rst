@@ -146,11 +146,11 @@ PASS is written into the manifest and does not stop the target, because a
 revision that is not signed off is still handed over from its best routed
 database.
 
-For release 1.0 ``make handoff`` made all 33 views of each revision from the
+For release 1.1 ``make handoff`` made all 33 views of each revision from the
 sign-off runs of the release (the partitions' at 260e055 and c5fb671, the
-tops' at 303e388 and 5d84145), in the clone that made them. The manifests
-record the partitions' runs as PASS and both tops' as OPEN, on the fabric
-window that the closure record describes. At commit b437b06 the target had
+tops' at 0d40869), in the clone that made them. The manifests record every
+run as PASS. The manifests' commit column gives that clone's checkout
+(0d40869) for every view. At commit b437b06 the target had
 been seen to fail with every sign-off run pointed at an empty folder, with one
 timing view emptied, and with the final adapter's GDS given in place of the
 base adapter's.

@@ -4,7 +4,7 @@ Runs
 Placed figures at SS with ideal clocks; overflow is the global-route trial of
 the placement (tracks, and the share of the die over 100%); the DRC count is a
 detailed-route trial of the placement without a clock tree, where one was run.
-Rows of runs 008, 010, 011, 016 and 018 at the routed stage give the sign-off command's
+Rows of runs 008, 010, 011, 016, 018 and 020 at the routed stage give the sign-off command's
 slack (setup at SS, hold at the worst corner) and the flow's global-route
 overflow and router faults (runs 016 and 018: the sign-off router-violation count). Rows of run 013 give the flow's two-corner view
 after the round of repair on the extracted routes.
@@ -49,6 +49,8 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 018 pta_hub     routed        +6.4     0        +12.4     not read       0         4,323 um2        c5fb671
 018 pta_top     routed        -4.2     -4.7     -1.5      not read       0         3,076 um2        303e388
 019 pta_top     routed        -4.2     -4.7     -1.5      not read       0         3,077 um2        5d84145, final
+020 pta_top     routed        +7.6     0        +7.8      not read       0         3,084 um2        0d40869
+020 pta_top     routed        +7.6     0        +9.5      not read       0         3,086 um2        0d40869, final
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
