@@ -922,9 +922,11 @@ module pta_tb;
     other[0] = with_id_ordering(memory_read(next_serial(), port_address(port, 32'h0072_0000), 1,
                                             HELD_WRITER ^ 16'h0001));
     other[1] = with_id_ordering(completion(next_serial(), HELD_WRITER ^ 16'h0001, device_id(port), 1));
+    // NP and Cpl entries issue in order within their class, so the TLPs of the other
+    // ID go first: behind a waiting TLP of the same class they could not pass.
     for (int index = 0; index < 2; index++) begin
-      fabric.send(same[index]);
       fabric.send(other[index]);
+      fabric.send(same[index]);
     end
     wait_cycles(300);
     for (int index = 0; index < 2; index++) begin
