@@ -114,8 +114,8 @@ four threads.
 Mutant survivors
 ----------------
 
-Every mutants check passed its rate, and each left survivors, for which no
-better test has been written yet (the run's mutants.csv names each):
+Every mutants check of the release runs passed its rate, and each left
+survivors (the run's mutants.csv names each):
 
 ================= ======================== ================================================
 run               caught (all, control)    surviving mutants, by the logic they reach
@@ -133,6 +133,22 @@ pta_top-base      27 of 30, 19 of 20       adapter 3 stage occupancy, hub first-
 pta_top-final     27 of 30, 19 of 20       the same four as the base top's, in the final
                                            RTL
 ================= ======================== ================================================
+
+After the release runs the testbench was extended for these survivors
+(commits d2069e8 to 207c401: the ordering, errors, starve and flush runs;
+20788ec sends the lowest-bit ID check's TLPs in an order that the in-order
+issue of each class lets pass). Mutants checks alone (``--only mutants``) on
+the testbench of 207c401, with the same draw:
+
+================= ======================== ================================================
+run               caught (all, control)    surviving mutants
+================= ======================== ================================================
+pta_adapter-base  30 of 30, 19 of 20       segmenter read request (need_read)
+pta_hub-base      29 of 30, 20 of 20       downstream flush discard (port 3)
+================= ======================== ================================================
+
+The final adapter's and the tops' mutants checks were not run again on the
+extended testbench for this record, and no whole run has used it yet.
 
 Project checks
 --------------
