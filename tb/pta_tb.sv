@@ -837,15 +837,27 @@ module pta_tb;
     drain(3000, "upstream backlog");
   endtask
 
-  // A posted write held for credits takes the next posted tracker entry in each round,
-  // and the reads and completions sent behind it take the next entries of their own
-  // classes. Four of each follow it, and eight in every twelfth round, so that over the
-  // rounds every request and completion entry waits behind every posted entry. The port
-  // gets posted credits for one one-dword write at a time.
+  function automatic pta_tb_tlp with_id_ordering(pta_tb_tlp tlp);
+    tlp.words[0][18] = 1'b1;
+    return tlp;
+  endfunction
+
+  // A posted write of requester ID 1A01 is held for credits in the next posted tracker
+  // entry in each round, and reads and completions with IDO take the next entries of
+  // their own classes behind it. A read and a completion of ID 1A00, which differs in
+  // its lowest bit alone, go first and in the final revision pass the held write. Then
+  // four reads and four completions of ID 1A01 follow, eight in every twelfth round,
+  // and wait in both revisions. Over the rounds every request and completion entry
+  // waits behind every posted entry. The port gets posted credits for one one-dword
+  // write at a time.
   localparam int BEHIND_ROUNDS = 35;
+  localparam logic [15:0] HELD_WRITER = 16'h1A01;
 
   task automatic behind_every_posted_entry(int port);
     int behind;
+    int passed;
+    int waited;
+    pta_tb_tlp other [2];
     far[port].hold_grant[CLASS_P] = 1;
     far[port].grant_threshold = 4;
     reg_write(adapter_register(port, AD_CTRL), 32'h0000_000D);
@@ -859,17 +871,32 @@ module pta_tb;
       behind = (round % 12 == 11) ? 8 : 4;
       far[port].clear_records();
       fabric.send(memory_write(next_serial(), port_address(port, 32'h0051_0000 + (32'(round) << 12)), 1,
-                               16'h0000, 1));
+                               HELD_WRITER, 1));
+      other[0] = with_id_ordering(memory_read(next_serial(), port_address(port, 32'h0058_0000 + (32'(round) << 12)),
+                                              1, HELD_WRITER ^ 16'h0001));
+      other[1] = with_id_ordering(completion(next_serial(), HELD_WRITER ^ 16'h0001, device_id(port), 1));
+      fabric.send(other[0]);
+      fabric.send(other[1]);
       for (int index = 0; index < behind; index++) begin
-        fabric.send(memory_read(next_serial(), port_address(port, 32'h0060_0000 + (32'(8 * round + index) << 12)), 1));
-        fabric.send(completion(next_serial(), 16'h0000, device_id(port), 1));
+        fabric.send(with_id_ordering(memory_read(next_serial(),
+                                                 port_address(port, 32'h0060_0000 + (32'(8 * round + index) << 12)), 1,
+                                                 HELD_WRITER)));
+        fabric.send(with_id_ordering(completion(next_serial(), HELD_WRITER, device_id(port), 1)));
       end
       wait_cycles(40 + 12 * behind);
-      if (far[port].arrivals.size() != 0)
+      passed = 0;
+      foreach (far[port].arrivals[arrival])
+        if (far[port].arrivals[arrival].words == other[0].words || far[port].arrivals[arrival].words == other[1].words)
+          passed++;
+      waited = far[port].arrivals.size() - passed;
+      if (waited != 0)
         fail($sformatf("port %0d round %0d: %0d TLPs left while the posted write ahead of them waited for credits",
-                       port, round, far[port].arrivals.size()));
+                       port, round, waited));
+      if (passed != (final_rules ? 2 : 0))
+        fail($sformatf("port %0d round %0d: %0d of 2 TLPs with IDO and ID %04h passed a held posted write of ID %04h",
+                       port, round, passed, HELD_WRITER ^ 16'h0001, HELD_WRITER));
       far[port].send_grant(CLASS_P);
-      wait_arrivals(port, 1 + 2 * behind, 600, "reads and completions behind a held posted write");
+      wait_arrivals(port, 3 + 2 * behind, 600, "reads and completions behind a held posted write");
     end
 
     far[port].hold_grant[CLASS_P] = 0;
@@ -879,75 +906,6 @@ module pta_tb;
     reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
     far[port].restart_path(CLASS_P);
     drain(2000, "behind every posted entry");
-  endtask
-
-  function automatic pta_tb_tlp with_id_ordering(pta_tb_tlp tlp);
-    tlp.words[0][18] = 1'b1;
-    return tlp;
-  endfunction
-
-  // Requester IDs that differ in their lowest bit alone are different IDs. Behind posted
-  // writes of ID 1A01 held for credits, a read and a completion with IDO and that ID
-  // wait, and in the final revision a read and a completion with IDO and ID 1A00 pass.
-  localparam logic [15:0] HELD_WRITER = 16'h1A01;
-
-  task automatic id_lowest_bit(int port);
-    pta_tb_tlp same [2];
-    pta_tb_tlp other [2];
-    int seen;
-    int settled;
-    bit same_left;
-    bit other_left;
-    far[port].clear_records();
-    far[port].hold_grant[CLASS_P] = 1;
-    for (int index = 0; index < 8; index++)
-      fabric.send(memory_write(next_serial(), port_address(port, 32'h0070_0000 + (32'(index) << 12)), 64,
-                               HELD_WRITER, 1));
-    seen = 0;
-    settled = 0;
-    while (settled < 300) begin
-      wait_cycles(1);
-      if (far[port].arrivals.size() != seen) begin
-        seen = far[port].arrivals.size();
-        settled = 0;
-      end else begin
-        settled++;
-      end
-    end
-    if (seen >= 8)
-      fail($sformatf("port %0d: every posted write left while posted grants were held", port));
-
-    same[0] = with_id_ordering(memory_read(next_serial(), port_address(port, 32'h0071_0000), 1, HELD_WRITER));
-    same[1] = with_id_ordering(completion(next_serial(), HELD_WRITER, device_id(port), 1));
-    other[0] = with_id_ordering(memory_read(next_serial(), port_address(port, 32'h0072_0000), 1,
-                                            HELD_WRITER ^ 16'h0001));
-    other[1] = with_id_ordering(completion(next_serial(), HELD_WRITER ^ 16'h0001, device_id(port), 1));
-    // NP and Cpl entries issue in order within their class, so the TLPs of the other
-    // ID go first: behind a waiting TLP of the same class they could not pass.
-    for (int index = 0; index < 2; index++) begin
-      fabric.send(other[index]);
-      fabric.send(same[index]);
-    end
-    wait_cycles(300);
-    for (int index = 0; index < 2; index++) begin
-      same_left = 0;
-      other_left = 0;
-      foreach (far[port].arrivals[arrival]) begin
-        if (far[port].arrivals[arrival].words == same[index].words)
-          same_left = 1;
-        if (far[port].arrivals[arrival].words == other[index].words)
-          other_left = 1;
-      end
-      if (same_left)
-        fail($sformatf("port %0d: TLP %0d with IDO passed posted writes of its own ID %04h", port,
-                       same[index].serial, HELD_WRITER));
-      if (other_left != final_rules)
-        fail($sformatf("port %0d: TLP %0d with IDO and ID %04h %s posted writes of ID %04h", port,
-                       other[index].serial, HELD_WRITER ^ 16'h0001, other_left ? "passed" : "did not pass",
-                       HELD_WRITER));
-    end
-    far[port].hold_grant[CLASS_P] = 0;
-    drain(3000, "IDs that differ in their lowest bit");
   endtask
 
   // run 3: mixed classes both ways with credits released in varied orders
@@ -1024,7 +982,6 @@ module pta_tb;
     far[3].hold_grant[0] = 0;
     drain(3000, "read behind waiting writes");
     behind_every_posted_entry(1);
-    id_lowest_bit(2);
 
     for (int port = 0; port < 4; port++) begin
       far[port].pad_percent = 20;
