@@ -771,6 +771,54 @@ module pta_tb;
       fail($sformatf("port 0: %0d writes of 18 credits left on the 18 left after its grants", far[0].arrivals.size()));
     far[0].hold_grant[0] = 0;
     drain(2000, "posted credit after grants");
+
+    // port 0 gets the rest of its posted space back, so that no backlog waits for credits
+    far[0].add_credit(CLASS_P, SPACE_P - 18);
+    for (int delay = 0; delay < 7; delay++)
+      backlog_without_gaps(0, delay);
+    for (int port = 1; port < 4; port++)
+      backlog_without_gaps(port, 2 * port);
+    drain(2000, "backlogs");
+  endtask
+
+  // A TLP that reaches an adapter as nine beats in nine cycles, with no word staged in
+  // any bank, never fills a bank's staging while the segmenter reads, so no read of the
+  // segmenter is refused. The port holds a backlog of one-dword writes behind tp_tx_ready
+  // low, 3.5 words each, so that their headers alternate between the halves of a word.
+  // A 256-byte write is sent on fab_dn a few cycles after ready rises, a different number
+  // in each round, and its beats reach the banks while the backlog is read. Every word
+  // of the backlog must leave in consecutive cycles.
+  localparam int BACKLOG_WRITES = 12;
+
+  task automatic backlog_without_gaps(int port, int delay);
+    longint unsigned release_cycle;
+    longint unsigned backlog_end;
+    int gaps;
+    far[port].ready_percent = 0;
+    for (int index = 0; index < BACKLOG_WRITES; index++)
+      fabric.send(memory_write(next_serial(), port_address(port, 32'h00A0_0000 + (32'(index) << 12)), 1));
+    wait_cycles(200);
+    far[port].clear_records();
+    far[port].log_words = 1;
+    far[port].ready_percent = 100;
+    release_cycle = cycle;
+    wait_cycles(delay);
+    fabric.send(memory_write(next_serial(), port_address(port, 32'h00A8_0000 + (32'(delay) << 12)), 64));
+    wait_arrivals(port, BACKLOG_WRITES + 1, 1000, "backlog");
+    far[port].log_words = 0;
+    if (far[port].arrivals.size() < BACKLOG_WRITES || far[port].word_log.size() == 0)
+      return;
+
+    backlog_end = far[port].arrival_cycles[BACKLOG_WRITES - 1];
+    gaps = 0;
+    for (int index = 1; index < far[port].word_log.size() && far[port].word_log_cycles[index] <= backlog_end; index++)
+      gaps += int'(far[port].word_log_cycles[index] - far[port].word_log_cycles[index - 1]) - 1;
+    if (far[port].word_log_cycles[0] > release_cycle + 2)
+      fail($sformatf("port %0d: the backlog's first word left %0d cycles after tp%0d_tx_ready rose", port,
+                     far[port].word_log_cycles[0] - release_cycle, port));
+    if (gaps != 0)
+      fail($sformatf("port %0d, 256-byte write sent %0d cycles after ready rose: %0d idle cycles in the backlog",
+                     port, delay, gaps));
   endtask
 
   // credit shaker for the ordering run: withholds and releases grants in varied orders
