@@ -138,6 +138,12 @@ netlist-$(1): $(FLOW_BUILD)/$(1)/synth/synth.v $(FLOW_BUILD)/$(1)/floorplan.mk
 	  echo "$(FLOW_DONT_USE)" > $(FLOW_BUILD)/$(1)/dont_use.txt; \
 	  rm -f $(call flow_results,$(1))/2_* $(call flow_results,$(1))/3_*; \
 	fi
+	# the partitions' views steer the top's placement and repair, so new views start it again from placement
+	$(if $($(1)_VIEWS),sum=$$$$(cat $(sort $(wildcard $(FLOW_BUILD)/pta_adapter/views/* $(FLOW_BUILD)/pta_hub/views/*)) | sha1sum | cut -c1-40); \
+	  if [ "$$$$sum" != "$$$$(cat $(FLOW_BUILD)/$(1)/views.sum 2>/dev/null)" ]; then \
+	    rm -f $(call flow_results,$(1))/3_*; \
+	    echo $$$$sum > $(FLOW_BUILD)/$(1)/views.sum; \
+	  fi)
 	# the flow does not follow the floorplan and its hooks: start again from the floorplan when they change
 	for file in $(FLOW_BUILD)/$(1)/floorplan.tcl flow/common.mk flow/$(1)/config.mk flow/pins.tcl flow/macros.tcl \
 	    flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/dont_use.tcl flow/pdn_partition.tcl flow/pdn_top.tcl; do \
