@@ -76,6 +76,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$apb_outside -max 4000 $pclk_outputs
   set_output_delay {*}$apb_outside -min 0 $pclk_outputs
 } else {
+  # Flat timing across the hierarchy counts these port delays from the mean
+  # of every level's registers, and times the partitions' own trees and paths
+  # with the derates that their timing views leave out. On the layouts of
+  # run 020 the inputs into the partitions read 19 to 22 ps less setup at SS
+  # there than in this level's run (run 021). The flow repairs the setup of
+  # the fabric and transport inputs with that much more outside and a margin;
+  # sign-off's modes keep the specification's bounds.
+  set flat_margin 30
   set_input_delay {*}$outside -max 320 $transport_inputs
   set_input_delay {*}$outside -min 0 $transport_inputs
   if {$mode eq "flow"} {
@@ -83,8 +91,8 @@ if {$mode eq "shift"} {
     # at SS and 2 to 8 ps earlier at FF than sign-off's (run 020). Timed as
     # given, the transport inputs kept too little hold at FF and their setup
     # at SS held up the repair, so the flow moves both bounds toward
-    # sign-off's view.
-    set_input_delay {*}$outside -max [expr {320 - 12}] $transport_inputs
+    # sign-off's view. The max bound also carries the flat margin.
+    set_input_delay {*}$outside -max [expr {320 - 12 + $flat_margin}] $transport_inputs
     set_input_delay {*}$outside -min -4 $transport_inputs
   }
   set_output_delay {*}$outside -max 355 $transport_outputs
@@ -92,6 +100,9 @@ if {$mode eq "shift"} {
 
   set_input_delay {*}$outside -max 445 $fabric_inputs
   set_input_delay {*}$outside -min 0 $fabric_inputs
+  if {$mode eq "flow"} {
+    set_input_delay {*}$outside -max [expr {445 + $flat_margin}] $fabric_inputs
+  }
   set_output_delay {*}$outside -max 445 $fabric_outputs
   set_output_delay {*}$outside -min 0 $fabric_outputs
 

@@ -29,3 +29,31 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port buffers: $kept kept, $swapped delay cells put back to [$port_buffer getName]"
+
+# fast input buffers
+# Inputs whose setup at SS and hold at FF leave only a narrow window get a
+# faster buffer, so that less of the window goes to the buffer at SS. Hold
+# repair then adds what FF needs ahead of it.
+if {[info exists ::env(FAST_INPUT_PORTS)]} {
+  set fast_buffer [[ord::get_db] findMaster $::env(FAST_INPUT_BUFFER)]
+  set fast 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![llength [lmap pattern $::env(FAST_INPUT_PORTS) { if {[string match $pattern $name]} { set pattern } else continue }]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        $inst swapMaster $fast_buffer
+        $inst setDoNotTouch 1
+        incr fast
+      }
+    }
+  }
+  puts "port buffers: $fast inputs on [$fast_buffer getName]"
+}

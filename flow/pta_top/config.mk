@@ -56,3 +56,9 @@ export HOLD_SLACK_MARGIN = 5
 # missed setup at SS by 2 ps when timed one corner at a time.
 export SETUP_SLACK_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
+# Fast input buffers on the fabric and transport inputs (flow/port_buffers.tcl).
+# The stock port buffer, BUFx2, drove the wire into the hub at a 95 ps slew
+# and took 64 ps of the fabric window at SS; the faster buffer leaves the
+# window to the hold repair, which adds what FF needs after it (run 021).
+export FAST_INPUT_PORTS = fab_dn_* fab_up_ready fab_up_accept* tp*_tx_ready tp*_rx_*
+export FAST_INPUT_BUFFER = BUFx4f_ASAP7_75t_L
