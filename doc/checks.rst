@@ -117,6 +117,14 @@ reports anything, the log holds an error, or a corner runs past
 budget raised from 445 to 800 ps, on a SPEF line with extra words, on a hub
 netlist whose module was renamed, and on a time-out of 30 s.
 
+Each session also writes ``inputs.tsv`` beside its reports: the worst setup
+and hold slack of every fabric and transport input, in ps. For the records of
+runs, ``scripts/top_inputs.tcl`` writes the same table from the top's own
+sign-off run (its netlist and parasitics, the partitions' timing views and the
+top's ``func`` mode), and ``scripts/input_offsets.py`` sets the two side by
+side by group of inputs. Neither is a check: they print figures and stop with
+an error on a missing or unreadable table.
+
 The port delays count from the mean arrival of all registers when the levels
 are read flat, and from the top's own registers in the top's sign-off run. The
 two agree once the levels are balanced (7.8 ps apart at SS and 13.5 ps at FF in

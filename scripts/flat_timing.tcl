@@ -355,6 +355,15 @@ if {$with_tree} {
     [expr {[mean [dict get $arrivals all]] - $top_mean}]]
 }
 
+# each fabric and transport input's worst slack, ps, for the record of a run
+set inputs [open $report_dir/inputs.tsv w]
+puts $inputs "port\tsetup\thold"
+foreach port [get_ports {fab_dn_valid fab_dn_data* fab_dn_last fab_up_ready fab_up_accept* tp*_tx_ready tp*_rx_valid tp*_rx_data* tp*_rx_sop*}] {
+  puts $inputs [format "%s\t%.1f\t%.1f" [get_full_name $port] \
+    [get_property $port slack_max] [get_property $port slack_min]]
+}
+close $inputs
+
 # verdict
 set scope [expr {$with_parasitics ? "with parasitics" : "without parasitics"}]
 if {!$with_tree} {
