@@ -1,4 +1,12 @@
 design = "${source_root}designs/pta_adapter.json"
+# Every tool's time-out three times the command's default, the command's
+# setting for a large design. In the adapters' whole runs of 696e71b the rtl
+# check compared at a lower effort than when run alone on the same layout
+# (conflict limit 100 against 3,000, from the command lines in its folder),
+# left the segmenter's and tracker's register arrays unpaired and failed;
+# alone it passed (run 021). Whether a time-out set that effort is not shown
+# in the reports; this setting is the trial of it.
+patience = 3
 
 [files]
 synth = "$flow/pta_adapter/synth/synth.v"
