@@ -16,7 +16,83 @@ Timing corners), and the sign-off command notes them as estimates in every run.
 The SRAMs' power is the figure that the integration notes give for each macro,
 not a measurement.
 
-State at this record
+After release 1.1: run 021
+--------------------------
+
+The sections after this one record release 1.1. Run 021
+(``runs/021-flat-timing-reference.rst``) changed the top's flow so that flat
+timing passes, and signed the levels off again from clean clones:
+
+=================== ============ ================================================
+level               revision     whole run of run 021
+=================== ============ ================================================
+pta_hub             both         SIGNOFF PASS at 696e71b (28 checks)
+pta_adapter         base         SIGNOFF FAIL at 696e71b on rtl only;
+                                 SIGNOFF PASS at 4d554ce (28 checks), every
+                                 time-out tripled
+pta_adapter         final        SIGNOFF FAIL at 696e71b on rtl only;
+                                 SIGNOFF FAIL at 4d554ce on rtl again (pending,
+                                 ``tool:``)
+pta_top             base         SIGNOFF PASS at 07b5c93 (29 checks), second
+                                 run, on the base adapter run of 4d554ce
+pta_top             final        SIGNOFF FAIL at 07b5c93 on levels only (the
+                                 final adapter's run failed); 29 checks passed
+=================== ============ ================================================
+
+The partitions' layouts at 696e71b, 07b5c93 and 4d554ce are those of release
+1.1 (equal DEF, netlists, LEF and timing views; GDS apart from the time
+stamps of their records), and their figures equal the release's: adapter
+setup +17.2 ps and hold +14.0 ps (final +14.6 and +13.6 ps), hub +6.4 and
++12.4 ps. The rtl check of both adapters' whole runs at 696e71b compared at a
+conflict limit of 100 instead of 3,000, paired none of four register arrays
+with the RTL and reported 194 next-state differences through them; alone on
+the same layout it passed 7 of 7. With every tool's time-out tripled
+(``patience = 3``, 4d554ce) the base adapter's whole run took the full path and passed; the final
+adapter's fell back to the optimised read again and failed, and alone it
+passes 7 of 7 (361 s). Every failing run shows the optimised read in the
+check's folder and a conflict limit of 100, every passing one neither, so
+``signoff/pending`` lists the final adapter's rtl check as a fault of the
+command.
+
+The tops were laid out again at 07b5c93 with fast input buffers and the
+flow's setup bounds 30 ps beyond sign-off's on the fabric and transport
+inputs. The base top's run meets setup with +3.7 ps (fab_dn_data[186] into
+the hub) and hold with +10.0 ps, IR drop 0.55% / 0.60% (VDD / VSS) at the bump
+pattern, 209.2 mW on the workload, 15,418 cells (synthesized), DRC and LVS
+clean. The final top's run (ECO stage: 11 buffers and 2 delay cells) passed
+29 checks, frozen (25 allowed changes) and both bench goals among them, with
+the same slack, IR drop 0.55% / 0.60% and 210.6 mW, and failed levels only,
+since the final adapter's run that it reads had failed.
+
+Flat timing now passes at both corners on both revisions:
+
+============================== ========================== ==========================
+paths                          base, SS setup / FF hold   final, SS setup / FF hold
+============================== ========================== ==========================
+whole design                   +8.0 / +10.0 ps            +10.6 / +10.0 ps
+fabric ports                   +8.0 / +22.5 ps            +10.6 / +25.1 ps
+transport ports                +30.4 / +12.2 ps           +23.5 / +13.0 ps
+============================== ========================== ==========================
+
+In these layouts the top's own registers stand 2.2 ps before the mean of all
+levels at SS and 3.5 ps after it at FF (16.0 and 19.3 ps before at release
+1.1), so the flat check and the top's run count the port delays from nearly
+the same point.
+
+The mutants checks of run 021, with the testbench of 4c3dcaf, left no
+survivor in the adapters' runs (base and final), one in the hub's and four in
+each top's (three of the 30 drawn over all modules, one of the 20 in control
+logic). The hub's, g_dn[3].u_dn.flush_discard_request stuck at 1 in
+``flush_discard_request && flush_discard_grant``, cannot change any output:
+the intake grants a discard only to a port that requests one (its grant is
+the lowest set bit of the requests), so the term is redundant at the hub, and
+the check's proof, which cuts the instances apart, cannot show it. The tops'
+survivors are those of release 1.1: a bank's stage_nonempty stuck at 0, a
+constant bit of the first-dword count, an adapter's reset register stuck at
+1 in the status relay, the segmenter's advance stuck at 1. No test was added
+for them in this run.
+
+State at release 1.1
 --------------------
 
 =================== ============ ================================================

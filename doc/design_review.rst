@@ -270,11 +270,16 @@ the final revision's closure.
        (fabric +7.6 ps setup at SS and +9.5 ps hold at FF in the timing-only
        run of the kept layout); the transport inputs' bounds moved in the
        flow by the router's extraction offset against sign-off's. Flat
-       timing still misses at SS on the fabric and transport inputs, since it
-       counts from the mean of every level's registers, which stands 16 ps
-       after the top's own; signoff/pending lists it.
-     - runs 014, 018 and 020; the top's sign-off slack check and flat timing
-       at SS and FF in ``make signoff``, both revisions
+       timing then still missed at SS on every input into a partition by a
+       fixed 19 to 22 ps against the top's own run: it counts from the mean
+       of every level's registers, 16 ps after the top's own at SS, and it
+       derates the hub's own tree and paths, which its view leaves out. The
+       top's flow now repairs the setup of the fabric and transport inputs
+       with 30 ps more outside than sign-off's bound, behind fast input
+       buffers (BUFx4f), and in that layout the top's registers stand within
+       3.5 ps of the mean of all levels at both corners.
+     - runs 014, 018, 020 and 021; the top's sign-off slack check and flat
+       timing at SS and FF in ``make signoff``, both revisions
    * - DR-22
      - Hold repair used the kit's HB delay cells, which the flow's list of
        barred cells names, because the routed-ECO hook ran without that list.

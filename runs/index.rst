@@ -51,6 +51,11 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 019 pta_top     routed        -4.2     -4.7     -1.5      not read       0         3,077 um2        5d84145, final
 020 pta_top     routed        +7.6     0        +7.8      not read       0         3,084 um2        0d40869
 020 pta_top     routed        +7.6     0        +9.5      not read       0         3,086 um2        0d40869, final
+021 pta_hub     routed        +6.4     0        +12.4     not read       0         4,323 um2        696e71b
+021 pta_adapter routed        +17.2    0        +14.0     not read       0         4,632 um2        696e71b
+021 pta_adapter routed        +14.6    0        +13.6     not read       0         4,765 um2        696e71b, final
+021 pta_top     routed        +3.7     0        +10.0     not read       0         3,086 um2        07b5c93
+021 pta_top     routed        +3.7     0        +10.0     not read       0         3,087 um2        07b5c93, final
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -74,3 +79,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 018-hub-tree-and-fabric-window
 - 019-final-top-eco
 - 020-hub-clock-branch
+- 021-flat-timing-reference

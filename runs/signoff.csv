@@ -45,31 +45,31 @@ pta_hub-base,timed_endpoints,28042
 pta_hub-base,wire_length_um,438435
 pta_top-base,bench_cycles_per_posted_write,35.94
 pta_top-base,bench_grant_to_first_word_cycles,7
-pta_top-base,cell_area_um2,3084.22
+pta_top-base,cell_area_um2,3085.99
 pta_top-base,core_area_um2,133677
 pta_top-base,die_area_um2,135432
 pta_top-base,excepted_endpoints,380
 pta_top-base,exceptions,10
-pta_top-base,hold_slack_ns,0.007781
+pta_top-base,hold_slack_ns,0.01004
 pta_top-base,max_delays_ns,0.8888
 pta_top-base,period_ns,0.8888
-pta_top-base,power_mw,209.026
-pta_top-base,setup_slack_ns,0.007604
+pta_top-base,power_mw,209.169
+pta_top-base,setup_slack_ns,0.00371
 pta_top-base,synth_cells,15421
 pta_top-base,timed_endpoints,26170
-pta_top-base,wire_length_um,406090
+pta_top-base,wire_length_um,407080
 pta_top-final,bench_cycles_per_posted_write,35.94
 pta_top-final,bench_grant_to_first_word_cycles,7
-pta_top-final,cell_area_um2,3085.62
+pta_top-final,cell_area_um2,3087.23
 pta_top-final,core_area_um2,133677
 pta_top-final,die_area_um2,135432
 pta_top-final,excepted_endpoints,380
 pta_top-final,exceptions,10
-pta_top-final,hold_slack_ns,0.009542
+pta_top-final,hold_slack_ns,0.01004
 pta_top-final,max_delays_ns,0.8888
 pta_top-final,period_ns,0.8888
-pta_top-final,power_mw,210.5
-pta_top-final,setup_slack_ns,0.007604
+pta_top-final,power_mw,210.643
+pta_top-final,setup_slack_ns,0.00371
 pta_top-final,synth_cells,15421
 pta_top-final,timed_endpoints,26170
-pta_top-final,wire_length_um,406098
+pta_top-final,wire_length_um,407085
