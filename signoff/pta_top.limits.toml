@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 20000
+cells = 10000
 
 [timing]
 max_delay_ns = 0.8888
