@@ -2670,6 +2670,508 @@ module pta_tb;
     flush_in_stream(2, 0);
   endtask
 
+  // run 13: every adapter stopped at once while port N holds complete upstream TLPs.
+  // A stopping adapter passes every complete TLP in reassembly up before it reports
+  // idle, and those TLPs leave only as fast as the hub's upstream buffer of the port,
+  // and so fab_up_accept, takes them, also once all four stop requests have stopped
+  // the hub's fabric interfaces.
+  localparam int HELD_WRITES = 14;
+  localparam int STOP_POLLS = 40;
+
+  // fab_up_accept[0] is held low while far side N sends fourteen 256-byte writes:
+  // two fill the hub's posted queue of the port, six the adapter's posted reassembly
+  // space, and six wait at the far side for credits. CLOCK_EN = 0x10 is written with
+  // nothing on fab_dn, and the fabric admits posted TLPs again once the write is done.
+  task automatic stop_all_with_held_writes(int port);
+    int arrived_before;
+    logic [31:0] status;
+    arrived_before = board.arrived_up[port];
+    fabric.set_accept(3'b110);
+    for (int index = 0; index < HELD_WRITES; index++)
+      far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(256 * port + index), 12'h000}), 64,
+                                       device_id(port), 1));
+    wait_cycles(3000);
+    if (board.arrived_up[port] != arrived_before)
+      fail($sformatf("port %0d: a posted write reached fab_up while fab_up_accept[0] was low", port));
+    if (far[port].tx_queue[CLASS_P].size() == 0)
+      fail($sformatf("port %0d: every write left its far side, so reassembly was not full", port));
+    reg_write(REG_CLOCK_EN, 32'h0000_0010);
+    fabric.set_accept(3'b111);
+    reg_poll(REG_CLOCK_STATUS, 32'h0000_0F1F, 32'h0000_0F10, STOP_POLLS,
+             $sformatf("every adapter stopped, port %0d holding complete writes", port));
+    reg_read(REG_CLOCK_STATUS, status);
+    if (status[3:0] == 4'd0)
+      stop_checks(5'b01111);
+    wait_cycles(100);
+    stop_checks(5'b00000);
+    reg_write(REG_CLOCK_EN, 32'h0000_001F);
+    reg_poll(REG_CLOCK_STATUS, 32'h0000_0F1F, 32'h0000_001F, 20, "adapters running after a stop with held writes");
+    drain(6000, $sformatf("stop with port %0d holding writes", port));
+    if (board.arrived_up[port] - arrived_before != HELD_WRITES)
+      fail($sformatf("port %0d: %0d of its %0d writes reached fab_up", port, board.arrived_up[port] - arrived_before,
+                     HELD_WRITES));
+    expect_clean_adapter(port, "stop with held writes");
+  endtask
+
+  // Traffic both ways on every port, the far sides sending 256-byte writes among their
+  // other TLPs, and CLOCK_EN = 0x10 written in the middle of it. After the first trial
+  // fab_up_ready is low in half the cycles, so that the hub's upstream queues are fuller.
+  task automatic stop_all_in_traffic(int trial);
+    logic [31:0] status;
+    fabric.ready_percent = (trial > 0) ? 50 : 100;
+    for (int index = 0; index < 8; index++)
+      for (int port = 0; port < 4; port++) begin
+        fabric.send(downstream_tlp(port, random_range(0, 4)));
+        if (index % 2 == 0)
+          far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(4096 + 64 * trial + index), 12'h000}),
+                                           64, device_id(port), 1));
+        else
+          far[port].queue_tlp(upstream_tlp(port, random_range(0, 2)));
+      end
+    wait_cycles(random_range(150, 400));
+    stop_gates(5'b10000, 4'b1111);
+    reg_poll(REG_CLOCK_STATUS, 32'h0000_0F1F, 32'h0000_0F10, STOP_POLLS,
+             $sformatf("every adapter stopped in traffic both ways, trial %0d", trial));
+    reg_read(REG_CLOCK_STATUS, status);
+    if (status[3:0] == 4'd0)
+      stop_checks(5'b01111);
+    wait_cycles(100);
+    stop_checks(5'b00000);
+    stop_gates(5'b11111, 4'b1111);
+    reg_poll(REG_CLOCK_STATUS, 32'h0000_0F1F, 32'h0000_001F, 20, "adapters running after a stop in traffic");
+    fabric.ready_percent = 100;
+    drain(8000, $sformatf("stop of every adapter in traffic, trial %0d", trial));
+  endtask
+
+  task automatic test_stop_all_drain();
+    int group_discards;
+    logic [31:0] value;
+    start_up();
+    configure_all();
+    stop_all_with_held_writes(1);
+    stop_all_with_held_writes(3);
+    group_discards = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      stop_all_in_traffic(trial);
+      wait_cycles(100);
+      group_discards = group_discards + board.close_discards();
+    end
+    // everything runs as before the stops
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 4; index++) begin
+        fabric.send(downstream_tlp(port, index));
+        far[port].queue_tlp(upstream_tlp(port, index % 3));
+      end
+    drain(4000, "traffic after the stops");
+    reg_read(REG_HUB_DISCARD_COUNT, value);
+    if (value != 32'(expected_discards + group_discards))
+      fail($sformatf("HUB_DISCARD_COUNT %0d, expected %0d", value, expected_discards + group_discards));
+    for (int port = 0; port < 4; port++)
+      expect_clean_adapter(port, "stop of every adapter");
+  endtask
+
+  // run 14: a port disabled and brought up again while its adapter is stopped. The
+  // adapter must flush when its gate opens: the requests of the old session are
+  // answered UR and never reach the new link partner, and the new session starts from
+  // the enable state on both sides. The same holds for a path enable that falls and
+  // rises while the gate is closed.
+  localparam int STOPPED_READS = 12;
+  localparam int STOPPED_IN_ADAPTER = (STOPPED_READS < WAITING_IN_TRACKER) ? STOPPED_READS : WAITING_IN_TRACKER;
+
+  // The reads queued for a port are answered UR instead, the oldest in_adapter by its
+  // adapter and the rest by the hub, and none may reach the port.
+  function automatic void refuse_queued_requests(int port, int in_adapter);
+    pta_tb_entry entry;
+    int index;
+    int seen;
+    index = 0;
+    seen = 0;
+    while (index < board.lists[port].size()) begin
+      entry = board.lists[port].get(index);
+      if (entry.tlp.tlp_class() == CLASS_NP) begin
+        if (seen < in_adapter)
+          board.expect_up(STREAM_ADAPTER_UR + port, unsupported_completion(entry.tlp, adapter_id(port)));
+        else
+          board.expect_up(STREAM_HUB_UR, unsupported_completion(entry.tlp, HUB_ID));
+        seen++;
+        board.lists[port].remove(index);
+      end else begin
+        index++;
+      end
+    end
+  endfunction
+
+  task automatic wait_up_count(int stream, int count, int limit, string where);
+    for (int waited = 0; waited < limit && board.arrived_up[stream] < count; waited++)
+      @(negedge clk);
+    if (board.arrived_up[stream] < count)
+      fail($sformatf("%s: %0d of %0d TLPs of stream %0d reached fab_up", where, board.arrived_up[stream],
+                     count, stream));
+  endtask
+
+  task automatic stop_adapter(int port, string what);
+    stop_gates(5'b11111 & ~(5'd1 << port), 4'(1 << port));
+    reg_poll(REG_CLOCK_STATUS, 32'h0000_0101 << port, 32'h0000_0100 << port, 20, what);
+    stop_checks(5'(1 << port));
+  endtask
+
+  task automatic restart_adapter(int port, string what);
+    stop_checks(5'b00000);
+    stop_gates(5'b11111, 4'(1 << port));
+    reg_poll(REG_CLOCK_STATUS, 32'h0000_0001 << port, 32'h0000_0001 << port, 20, what);
+  endtask
+
+  task automatic disable_stopped_port(int port);
+    int adapter_urs;
+    int hub_urs;
+    // the old session moves sequence numbers and credits of every path both ways
+    for (int index = 0; index < 3; index++) begin
+      fabric.send(memory_write(next_serial(), port_address(port, 32'h0050_0000 + (32'(index) << 12)), 16, 16'h0000, 1));
+      fabric.send(memory_read(next_serial(), port_address(port, 32'h0051_0000 + (32'(index) << 12)), 1));
+      fabric.send(completion(next_serial(), 16'h0000, device_id(port), 4));
+      far[port].queue_tlp(upstream_tlp(port, index));
+    end
+    drain(3000, "disable while stopped, old session");
+
+    // the request path of the port gets no credits
+    far[port].space[CLASS_NP] = 16'd0;
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000B);
+    reg_write(adapter_register(port, AD_CREDIT_NP), 32'd0);
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
+    far[port].restart_path(CLASS_NP);
+    far[port].clear_records();
+    for (int index = 0; index < STOPPED_READS; index++)
+      fabric.send(config_request(next_serial(), port_bus(port), 0, 0));
+    wait_cycles(600);
+    if (fabric.busy() != 0)
+      fail($sformatf("port %0d: fab_dn held by %0d reads", port, STOPPED_READS));
+    refuse_queued_requests(port, STOPPED_IN_ADAPTER);
+    adapter_urs = board.arrived_up[STREAM_ADAPTER_UR + port];
+    hub_urs = board.arrived_up[STREAM_HUB_UR];
+
+    stop_adapter(port, $sformatf("adapter %0d stopped with reads waiting", port));
+    far[port].link_up = 0;
+    reg_write(hub_port_register(port, HUB_PORT_CTRL), 32'd0);
+    reg_write(adapter_register(port, AD_CTRL), 32'd0);
+    reg_poll(hub_port_register(port, HUB_PORT_STATUS), 32'h3, 32'h3, 40,
+             $sformatf("hub port %0d flushed and stopped", port));
+    wait_up_count(STREAM_HUB_UR, hub_urs + STOPPED_READS - STOPPED_IN_ADAPTER, 600,
+                  "reads queued at the hub for a stopped port");
+
+    // the bring-up order, with the far side starting over, while the gate is still closed
+    far[port].space[CLASS_NP] = 16'(SPACE_NP);
+    configure_adapter(port);
+    reg_write(hub_port_register(port, HUB_PORT_CTRL), 32'd1);
+    restart_adapter(port, $sformatf("adapter %0d running after a disable while stopped", port));
+    wait_up_count(STREAM_ADAPTER_UR + port, adapter_urs + STOPPED_IN_ADAPTER, 2000,
+                  $sformatf("reads of the old session answered UR by adapter %0d", port));
+    // a request kept from the old session would leave on the grant that answers its
+    // debit report, 1,024 cycles after the enable
+    wait_cycles(1500);
+    if (far[port].arrivals.size() != 0)
+      fail($sformatf("port %0d: %0d TLPs of the old session reached the new link partner", port,
+                     far[port].arrivals.size()));
+    reg_expect(adapter_register(port, AD_FLUSH_UR_COUNT), 32'hFFFF_FFFF, 32'(STOPPED_IN_ADAPTER),
+               "reads answered UR by an adapter disabled while stopped");
+    reg_expect(REG_HUB_UR_COUNT, 32'hFFFF_FFFF, 32'(STOPPED_READS - STOPPED_IN_ADAPTER),
+               "reads answered UR by the hub for a port disabled while stopped");
+
+    // the new session, from sequence 0 and the initial credits both ways
+    for (int index = 0; index < 8; index++) begin
+      fabric.send(downstream_tlp(port, index % 5));
+      far[port].queue_tlp(upstream_tlp(port, index % 3));
+    end
+    drain(4000, "new session after a disable while stopped");
+    expect_clean_adapter(port, "new session after a disable while stopped");
+    no_unwritten_dllp(port, "new session after a disable while stopped");
+  endtask
+
+  // The far side holds its posted grants, so five 256-byte writes leave the adapter
+  // 22 of its 112 posted credits. The posted path is disabled and enabled again while
+  // the adapter is stopped, and once it runs it must send six such writes on its
+  // reloaded credits from sequence 0, and take posted TLPs from sequence 0.
+  task automatic path_restart_while_stopped(int port);
+    for (int index = 0; index < 3; index++)
+      far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(8192 + index), 12'h000}), 16,
+                                       device_id(port), 1));
+    drain(3000, "path restart while stopped, before");
+    wait_cycles(300);
+    far[port].hold_grant[CLASS_P] = 1;
+    far[port].clear_records();
+    for (int index = 0; index < 5; index++)
+      fabric.send(memory_write(next_serial(), port_address(port, 32'h0060_0000 + (32'(index) << 12)), 64, 16'h0000, 1));
+    wait_arrivals(port, 5, 1500, "path restart while stopped, writes on the first credits");
+    wait_cycles(50);
+
+    stop_adapter(port, $sformatf("adapter %0d stopped with its posted credits spent", port));
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000D);
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
+    far[port].restart_path(CLASS_P);
+    far[port].clear_records();
+    restart_adapter(port, $sformatf("adapter %0d running after a posted path restart while stopped", port));
+
+    for (int index = 0; index < SPACE_P / 18; index++)
+      fabric.send(memory_write(next_serial(), port_address(port, 32'h0061_0000 + (32'(index) << 12)), 64, 16'h0000, 1));
+    wait_arrivals(port, SPACE_P / 18, 1500, "writes on the posted credits reloaded while stopped");
+    far[port].hold_grant[CLASS_P] = 0;
+    for (int index = 0; index < 3; index++)
+      far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(8200 + index), 12'h000}), 16,
+                                       device_id(port), 1));
+    drain(4000, "posted path restarted while stopped");
+    expect_clean_adapter(port, "posted path restarted while stopped");
+  endtask
+
+  task automatic test_disable_stopped();
+    start_up();
+    configure_all();
+    disable_stopped_port(2);
+    path_restart_while_stopped(1);
+    for (int port = 0; port < 4; port++)
+      expect_clean_adapter(port, "disable while stopped, every port");
+  endtask
+
+  // run 15: a port, or one path, disabled while a packet arrives. Its receive side drops
+  // every word and every TLP in reassembly uncounted, so no receive fault may be counted
+  // and no receive error interrupt set.
+  //
+  // Far side N sends six 256-byte writes back to back, each as a packet of 64 dwords and
+  // one of 5, 35.5 cycles a write. A round clears AD_CTRL to 0x0 (port and paths), 0xE
+  // (the port alone) or 0xD (the posted path alone) while they arrive. Its access starts
+  // at the ninth pclk edge from the round's first, and the stream a chosen number of
+  // cycles after that edge. The disable reaches the adapter's logic 27 or 28 cycles
+  // after the access starts, and the cycles in which it meets a write's second header,
+  // its LCRC or the next write's header are the write's last four, so the rounds aim at
+  // those of the second and of the third write, from four cycles early to four late.
+  localparam int RECEIVING_ROUNDS = 48;
+  localparam int RECEIVING_WRITES = 6;
+  localparam int AIM_THIRD_WRITE_END = 23;
+  localparam int AIM_SECOND_WRITE_END = 59;
+
+  function automatic int headers_after(int port, logic [3:0] path_id, longint unsigned after);
+    int count;
+    count = 0;
+    foreach (far[port].header_cycles[index])
+      if (far[port].header_cycles[index] > after && far[port].header_paths[index] == path_id)
+        count++;
+    return count;
+  endfunction
+
+  task automatic disable_in_stream(int round, int port, logic [3:0] control, int delay);
+    longint unsigned access_start;
+    longint unsigned access_end;
+    logic [31:0] counts [4];
+    logic [31:0] status;
+    pta_tb_entry entry;
+    int path_most;
+    int path_least;
+    bit path_only;
+    path_only = control == 4'hD;
+    far[port].clear_records();
+
+    @(posedge pclk);
+    @(negedge clk);
+    fork
+      begin
+        wait_cycles(delay);
+        for (int index = 0; index < RECEIVING_WRITES; index++)
+          far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(16 * round + index), 12'h000}), 64,
+                                           device_id(port), 1));
+      end
+    join_none
+    repeat (8)
+      @(posedge pclk);
+    @(negedge clk);
+    reg_write(adapter_register(port, AD_CTRL), {28'd0, control});
+    access_start = u_apb.access_start;
+    access_end = u_apb.access_end;
+    far[port].link_up = 0;
+    if (!path_only)
+      reg_poll(adapter_register(port, AD_STATUS), 32'h1, 32'h1, 40,
+               $sformatf("adapter %0d disabled in a stream, round %0d", port, round));
+    for (int waited = 0; waited < 400 && (far[port].halves.size() != 0 || far[port].out_valid); waited++)
+      @(negedge clk);
+    wait_cycles(100);
+
+    // TLPs that were still in reassembly at the disable may be dropped
+    for (int index = 0; index < board.lists[4].size(); index++) begin
+      entry = board.lists[4].get(index);
+      if (entry.stream == port && entry.sent + 100 > access_start)
+        entry.optional = 1;
+    end
+
+    reg_read(adapter_register(port, AD_LCRC_ERR_COUNT), counts[0]);
+    reg_read(adapter_register(port, AD_LEN_ERR_COUNT), counts[1]);
+    reg_read(adapter_register(port, AD_SEQ_ERR_COUNT), counts[2]);
+    reg_read(adapter_register(port, AD_PATH_ERR_COUNT), counts[3]);
+    reg_read(REG_IRQ_STATUS, status);
+    // with the posted path alone disabled, a posted packet whose header arrives after the
+    // disable is an unknown path ID
+    path_least = path_only ? headers_after(port, 4'd1, access_end) : 0;
+    path_most = path_only ? headers_after(port, 4'd1, access_start) : 0;
+    if (counts[0] != 0 || counts[1] != 0 || counts[2] != 0 || counts[3] < 32'(path_least) ||
+        counts[3] > 32'(path_most))
+      fail($sformatf("round %0d, AD_CTRL of adapter %0d cleared to %01h in a stream: %0d LCRC, %0d length, %0d sequence and %0d path errors (%0d to %0d path errors expected)",
+                     round, port, control, counts[0], counts[1], counts[2], counts[3], path_least, path_most));
+    if (status[8 + port] && !(path_only && counts[3] != 0))
+      fail($sformatf("round %0d: IRQ_STATUS reads %04h, a receive error on port %0d, with no fault on its link", round,
+                     status[15:0], port));
+    if (status[8 + port])
+      reg_write(REG_IRQ_STATUS, 32'h0000_0100 << port);
+    board.drop_optional();
+
+    // a clean bring-up, or the path enabled again on both sides
+    if (path_only) begin
+      for (int path = 0; path < 3; path++)
+        far[port].tx_queue[path].clear();
+      reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
+      far[port].restart_path(CLASS_P);
+      far[port].link_up = 1;
+    end else begin
+      configure_adapter(port);
+    end
+  endtask
+
+  task automatic test_disable_receiving();
+    logic [3:0] controls [3];
+    int turn;
+    controls = '{4'h0, 4'hE, 4'hD};
+    start_up();
+    configure_all();
+    for (int round = 0; round < RECEIVING_ROUNDS; round++) begin
+      // each control in turn, and for each the nine aims in turn at both writes' ends
+      turn = round / 3;
+      disable_in_stream(round, round % 4, controls[round % 3],
+                        ((turn % 2 == 0) ? AIM_THIRD_WRITE_END : AIM_SECOND_WRITE_END) + (2 * turn) % 9 - 4 +
+                        random_range(0, 1));
+    end
+    for (int port_index = 0; port_index < 4; port_index++) begin
+      for (int index = 0; index < 4; index++) begin
+        fabric.send(downstream_tlp(port_index, index));
+        far[port_index].queue_tlp(upstream_tlp(port_index, index % 3));
+      end
+    end
+    drain(4000, "traffic after the disables");
+    for (int port_index = 0; port_index < 4; port_index++)
+      expect_clean_adapter(port_index, "after the disables in a stream");
+  endtask
+
+  // run 16: a path disabled while TLPs of its class wait complete in reassembly behind
+  // fab_up_accept. The adapter drops the class's TLPs that have not begun to go up, and
+  // its upstream sender goes on with the other classes.
+  //
+  // In each round fab_up_accept[c] is held low while far side N sends a batch of TLPs of
+  // class c of two or three reassembly lines, among TLPs of the other classes, and the
+  // other ports carry random traffic both ways. The batch fills the hub's upstream
+  // queue of class c at port N and waits complete in reassembly. Far side N then sends
+  // only TLPs of the other classes. In five rounds of six the fabric admits class c
+  // again, and the access that clears path c of adapter N starts up to 40 cycles after
+  // the first TLP of the batch has reached fab_up, so the path is disabled while the
+  // sender is passing the rest of the batch up; in the sixth the class is still held.
+  localparam int HELD_ROUNDS = 64;
+  localparam int HELD_BATCH = 12;
+
+  // a TLP of the class that takes two or three lines of reassembly, the batch fitting
+  // the class's credits (a compare and swap of two dwords costs 2 of the 32 request
+  // credits, the others at most 4 of 112)
+  function automatic pta_tb_tlp held_class_tlp(int port, int tlp_class);
+    case (tlp_class)
+      CLASS_P: return memory_write(next_serial(), ROOT_ADDRESS + 64'({random32(), 12'h000}), random_range(1, 8),
+                                   device_id(port), 1);
+      CLASS_NP: return compare_and_swap(next_serial(), ROOT_ADDRESS + 64'({random32(), 12'h000}), 2, device_id(port));
+      default: return completion(next_serial(), device_id(port), 16'h0000, random_range(2, 9));
+    endcase
+  endfunction
+
+  // a TLP of another class that takes one line of reassembly: a posted write while
+  // requests or completions are held, else a read or a completion
+  function automatic pta_tb_tlp other_class_tlp(int port, int held_class);
+    int tlp_class;
+    tlp_class = (held_class != CLASS_P) ? CLASS_P : random_range(1, 2);
+    case (tlp_class)
+      CLASS_P: return memory_write(next_serial(), 64'(32'h8000_0000 | (random32() & 32'h0FFF_F000)), 1,
+                                   device_id(port));
+      CLASS_NP: return memory_read(next_serial(), ROOT_ADDRESS + 64'({random32(), 2'b00}), random_range(1, 32),
+                                   device_id(port));
+      default: return completion(next_serial(), device_id(port), 16'h0000, random_range(0, 1));
+    endcase
+  endfunction
+
+  // waits until a TLP of the class from the stream reaches fab_up, after the fabric's
+  // log entry given
+  task automatic wait_class_up(int stream, int tlp_class, int from, int limit);
+    for (int waited = 0; waited < limit; waited++) begin
+      for (int index = from; index < fabric.up_log.size(); index++)
+        if (fabric.up_log_stream[index] == stream && fabric.up_log[index].tlp_class() == tlp_class)
+          return;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic path_disable_round(int round);
+    int port;
+    int held_class;
+    int logged;
+    logic [3:0] control;
+    pta_tb_entry entry;
+    port = random_range(0, 3);
+    held_class = (round % 4 == 3) ? CLASS_P : 1 + round % 2;
+    control = 4'hF & ~(4'd2 << held_class);
+
+    // random traffic both ways; port N gets nothing downstream, so that no TLP of its
+    // held class is on its way to the far side when the path restarts
+    for (int index = 0; index < 4; index++)
+      for (int other = 0; other < 4; other++)
+        if (other != port) begin
+          fabric.send(downstream_tlp(other, random_range(0, 4)));
+          far[other].queue_tlp(upstream_tlp(other, random_range(0, 2)));
+        end
+    fabric.set_accept(3'b111 & ~(3'd1 << held_class));
+    for (int index = 0; index < HELD_BATCH; index++) begin
+      far[port].queue_tlp(held_class_tlp(port, held_class));
+      if (index % 2 == 0)
+        far[port].queue_tlp(other_class_tlp(port, held_class));
+    end
+    wait_cycles(random_range(250, 400));
+    if (far[port].tx_queue[held_class].size() != 0)
+      fail($sformatf("round %0d: far side %0d still holds TLPs of class %0d after the hold", round, port, held_class));
+    for (int index = 0; index < 30; index++)
+      far[port].queue_tlp(other_class_tlp(port, held_class));
+    if (round % 6 != 5) begin
+      logged = fabric.up_log.size();
+      fabric.set_accept(3'b111);
+      wait_class_up(port, held_class, logged, 400);
+      wait_cycles(random_range(0, 40));
+    end
+    // what is in reassembly of the class may be dropped; the hub's queue still sends
+    for (int index = 0; index < board.lists[4].size(); index++) begin
+      entry = board.lists[4].get(index);
+      if (entry.stream == port && entry.tlp.tlp_class() == held_class)
+        entry.optional = 1;
+    end
+    reg_write(adapter_register(port, AD_CTRL), {28'd0, control});
+    wait_cycles(50);
+    fabric.set_accept(3'b111);
+    drain(3000, $sformatf("round %0d, path %0d of port %0d disabled with TLPs held", round, held_class + 1, port));
+    wait_cycles(100);
+    board.drop_optional();
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
+    far[port].restart_path(held_class);
+    expect_clean_adapter(port, $sformatf("round %0d, path disabled with TLPs held", round));
+  endtask
+
+  task automatic test_path_disable_held();
+    start_up();
+    configure_all();
+    for (int round = 0; round < HELD_ROUNDS; round++)
+      path_disable_round(round);
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 4; index++) begin
+        fabric.send(downstream_tlp(port, index));
+        far[port].queue_tlp(upstream_tlp(port, index % 3));
+      end
+    drain(4000, "traffic after the path disables");
+  endtask
+
   // sequencer
   initial begin
     int seed;
@@ -2697,6 +3199,10 @@ module pta_tb;
       "broadcast": test_broadcast();
       "ready_drops": test_ready_drops();
       "flush": test_flush();
+      "stop_all_drain": test_stop_all_drain();
+      "disable_stopped": test_disable_stopped();
+      "disable_receiving": test_disable_receiving();
+      "path_disable_held": test_path_disable_held();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -102,6 +102,9 @@ package pta_tb_far_pkg;
     pta_tb_tlp arrivals[$];
     longint unsigned arrival_cycles[$];
     longint unsigned grant_word_cycles[$];
+    // packet headers put on tp_rx: the cycle the adapter took each and its path ID
+    longint unsigned header_cycles[$];
+    logic [3:0] header_paths[$];
     bit log_words;
     logic [65:0] word_log[$];
     longint unsigned word_log_cycles[$];
@@ -236,6 +239,8 @@ package pta_tb_far_pkg;
     function void clear_records();
       start_cycles.delete();
       grant_word_cycles.delete();
+      header_cycles.delete();
+      header_paths.delete();
       word_log.delete();
       word_log_cycles.delete();
       dllp_received.delete();
@@ -495,6 +500,10 @@ package pta_tb_far_pkg;
       logic [32:0] high;
       if (out_valid && adapter_ready) begin
         for (int half = 0; half < 2; half++) begin
+          if (out_sop[half]) begin
+            header_cycles.push_back(cycle);
+            header_paths.push_back(out_data[32 * half + 28 +: 4]);
+          end
           if (out_owner[half] == grant_mark)
             grant_word_cycles.push_back(cycle);
           else if (out_owner[half] != null)
