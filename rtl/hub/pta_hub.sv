@@ -173,16 +173,34 @@ module pta_hub (
   logic                 event_local_discard;
   logic                 discard_backlog_q;
 
-  // Fabric stop, once every port is stopping. The upstream side stops after
-  // the downstream side, because a TLP still arriving may wait for the UR
-  // source, which drains upstream.
+  // Fabric stop, once every port is stopping. fab_dn stops first, because a
+  // TLP still arriving may wait for the UR source, which drains upstream. The
+  // merge parks only when no adapter is sending on up and the upstream queues
+  // are empty, since an adapter that is still draining needs it to free room.
+  // While no adapter is sending, a port is reported stopped only with the
+  // merge parked, so the hub's gate never closes inside a TLP on fab_up.
   logic                 stop_all;
   logic                 intake_stopped;
   logic                 merge_stopped;
   logic                 fabric_busy;
+  logic [3:0]           port_write_busy;
+  logic [3:0]           port_empty;
+  logic                 adapters_quiet_q;
+  logic                 merge_park_q;
 
-  assign stop_all    = &port_stop_q;
-  assign fabric_busy = stop_all && !merge_stopped;
+  assign stop_all = &port_stop_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      adapters_quiet_q <= 1'b0;
+      merge_park_q     <= 1'b0;
+    end else begin
+      adapters_quiet_q <= up_valid == 4'd0 && port_write_busy == 4'd0;
+      merge_park_q     <= intake_stopped && adapters_quiet_q && port_empty == 4'hF;
+    end
+  end
+
+  assign fabric_busy = stop_all && adapters_quiet_q && !merge_stopped;
 
   pta_hub_intake u_intake (
     .clk                   (clk),
@@ -257,7 +275,6 @@ module pta_hub (
 
   // upstream port buffers
   logic [2:0]        allowed;
-  logic [3:0]        port_write_busy;
   logic [3:0]        port_candidate_valid;
   logic [3:0][1:0]   port_candidate_class;
   logic [3:0][3:0]   port_candidate_beats;
@@ -279,6 +296,7 @@ module pta_hub (
       .up_ready        (up_ready[n]),
       .allowed         (allowed),
       .write_busy      (port_write_busy[n]),
+      .empty           (port_empty[n]),
       .candidate_valid (port_candidate_valid[n]),
       .candidate_class (port_candidate_class[n]),
       .candidate_beats (port_candidate_beats[n]),
@@ -319,7 +337,7 @@ module pta_hub (
   pta_hub_merge u_merge (
     .clk                    (clk),
     .rst_n                  (reset_n_q),
-    .stop                   (intake_stopped),
+    .stop                   (merge_park_q),
     .stopped                (merge_stopped),
     .fab_up_valid           (fab_up_valid),
     .fab_up_ready           (fab_up_ready),

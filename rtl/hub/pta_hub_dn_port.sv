@@ -276,7 +276,7 @@ module pta_hub_dn_port (
   assign dn_valid = valid_q;
   assign dn_last  = last_q;
 
-  // status; while every port is stopping, a port not yet reported also waits for the fabric side
+  // status; while every port is stopping and no adapter sends, a port also waits for the fabric side
   logic stopped_q;
   logic flushed_q;
 
@@ -285,7 +285,7 @@ module pta_hub_dn_port (
       stopped_q <= 1'b0;
       flushed_q <= 1'b0;
     end else begin
-      stopped_q <= port_stop && !sending_q && (stopped_q || !fabric_busy);
+      stopped_q <= port_stop && !sending_q && !fabric_busy;
       flushed_q <= !port_enable && !sending_q && empty && flush_state_q == FLUSH_IDLE;
     end
   end

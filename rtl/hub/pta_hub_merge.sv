@@ -122,7 +122,7 @@ module pta_hub_merge (
   // falls must find the two spare entries free.
   assign space = {1'b0, fifo_count_q} + {2'b00, out_valid_q} + {2'b00, read_valid_q} < 3'd3;
 
-  // A stopping hub starts no TLP. An absorbed TLP waits while a discard event
+  // A parked hub starts no TLP. An absorbed TLP waits while a discard event
   // is held back, or while the one before it is still being told apart.
   assign head_held = beat_q == 4'd0 && (stop || (head_skip && (discard_busy || absorbed_first_q)));
   assign issue     = queue_count_q != 2'd0 && !head_busy && !head_held && (space || head_skip);

@@ -10,6 +10,7 @@ module pta_hub_up_port (
 
   input  logic [2:0]    allowed,
   output logic          write_busy,
+  output logic          empty,
   output logic          candidate_valid,
   output logic [1:0]    candidate_class,
   output logic [3:0]    candidate_beats,
@@ -116,7 +117,6 @@ module pta_hub_up_port (
   logic [ENTRIES-1:0][3:0] entry_beats;
   logic [ENTRIES-1:0]      entry_absorbed;
   logic [2:0][4:0]         free_beats;
-  logic                    empty_unused;
   logic [ENTRIES-1:0]      select;
   logic [ENTRIES-1:0]      select_and_later;
   logic [ENTRIES-1:0]      shift_q;
@@ -158,7 +158,7 @@ module pta_hub_up_port (
     .entry_flag    (entry_absorbed),
     .free_beats    (free_beats),
     .free_entries  (free_entries),
-    .empty         (empty_unused)
+    .empty         (empty)
   );
 
   // candidate for the merge; an absorbed TLP (PME_TO_Ack or local message) needs no fabric room

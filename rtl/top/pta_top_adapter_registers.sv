@@ -53,6 +53,11 @@ module pta_top_adapter_registers
   logic [AD_REGISTERS-1:0] write_hit;
   logic [AD_REGISTERS-1:0] read_hit;
 
+  logic        port_enable_q;
+  logic [2:0]  path_enable_q;
+  logic        port_due_q;
+  logic [2:0]  path_due_q;
+  logic [3:0]  port_due_trail_q;
   logic [15:0] credit_p_q;
   logic [15:0] credit_np_q;
   logic [15:0] credit_cpl_q;
@@ -152,16 +157,16 @@ module pta_top_adapter_registers
   // configuration
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_port_enable <= 1'b0;
-      cfg_path_enable <= '0;
+      port_enable_q <= 1'b0;
+      path_enable_q <= '0;
       credit_p_q <= '0;
       credit_np_q <= '0;
       credit_cpl_q <= '0;
       cfg_completer_id <= '0;
     end else begin
       if (write_hit[AD_CTRL]) begin
-        cfg_port_enable <= write_data[0];
-        cfg_path_enable <= write_data[3:1];
+        port_enable_q <= write_data[0];
+        path_enable_q <= write_data[3:1];
       end
 
       if (write_hit[AD_CREDIT_P]) begin
@@ -256,11 +261,41 @@ module pta_top_adapter_registers
     .count     (overflow_count)
   );
 
+  // Enables that fall while the gate is closed. A stopped adapter samples
+  // nothing, so an enable that was low at any time behind the closed gate is
+  // held low at the adapter until it has had edges of its own. It then
+  // flushes the port, or restarts the path, as if it had seen the fall.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_due_q <= 1'b0;
+      path_due_q <= '0;
+    end else if (!gate_open) begin
+      port_due_q <= port_due_q || !port_enable_q;
+      path_due_q <= path_due_q | ~path_enable_q;
+    end else if (clocked_q) begin
+      port_due_q <= 1'b0;
+      path_due_q <= '0;
+    end
+  end
+
+  assign cfg_port_enable = port_enable_q && !port_due_q;
+  assign cfg_path_enable = path_enable_q & ~path_due_q;
+
+  // Idle is stale until the adapter's reply to the held enable has come
+  // back through the relay, so it reads 0 for a few cycles more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_due_trail_q <= '0;
+    end else begin
+      port_due_trail_q <= {port_due_trail_q[2:0], port_due_q};
+    end
+  end
+
   // read data
   always_comb begin
     register_value = '0;
-    register_value[AD_CTRL] = {28'd0, cfg_path_enable, cfg_port_enable};
-    register_value[AD_STATUS] = {29'd0, dllp_busy_q, gate_open, idle};
+    register_value[AD_CTRL] = {28'd0, path_enable_q, port_enable_q};
+    register_value[AD_STATUS] = {29'd0, dllp_busy_q, gate_open, idle && !port_due_q && port_due_trail_q == '0};
     register_value[AD_CREDIT_P] = {16'd0, credit_p_q};
     register_value[AD_CREDIT_NP] = {16'd0, credit_np_q};
     register_value[AD_CREDIT_CPL] = {16'd0, credit_cpl_q};

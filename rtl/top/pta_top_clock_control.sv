@@ -21,6 +21,7 @@ module pta_top_clock_control (
   logic [3:0][3:0] settle_q;
   logic [3:0]      adapter_stop_relayed_q;
   logic            hub_may_close;
+  logic [3:0]      hub_settle_q;
 
   // adapter gates
   for (genvar n = 0; n < 4; n++) begin : g_adapter
@@ -68,15 +69,26 @@ module pta_top_clock_control (
     end
   end
 
-  // hub gate
+  // Hub gate. The hub's status can lag a change on its upstream side by a
+  // few cycles, so every condition must have held for the settle time.
   assign hub_may_close = (gate_open[3:0] == 4'd0) && (clock_enable[3:0] == 4'd0) && (hub_stopped == 4'hF);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hub_settle_q <= '0;
+    end else if (!hub_may_close) begin
+      hub_settle_q <= '0;
+    end else if (hub_settle_q != HUB_SETTLE_CYCLES) begin
+      hub_settle_q <= hub_settle_q + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gate_open[4] <= 1'b1;
     end else if (clock_enable[4]) begin
       gate_open[4] <= 1'b1;
-    end else if (hub_may_close) begin
+    end else if (hub_may_close && hub_settle_q == HUB_SETTLE_CYCLES) begin
       gate_open[4] <= 1'b0;
     end
   end
