@@ -107,12 +107,14 @@ ci: lint model-test four-state
 	exit $$status
 
 # Every level of both revisions from the checkout to GDS, the sign-off
-# command on each, then the project's own checks for each revision. The three
-# partition runs (base adapter, hub, final adapter) go side by side at four
-# threads each, about 90 minutes and under a third of the machine's memory
-# apiece. The two tops follow one after the other, since each reads its
-# partitions' verdicts and powers and takes about 35 GB. Every step runs, and
-# the target fails if any of them failed.
+# command on each, then the project's own checks for each revision. The four
+# partition layouts (adapter and hub of each revision) go side by side. The
+# three partition runs (base adapter, hub, final adapter) then go side by side
+# at four threads each, about two hours and under a third of the machine's
+# memory apiece, while the base top and the final top's ECO are laid out. The
+# two top runs follow one after the other, since each reads its partitions'
+# verdicts and powers and takes about 35 GB. Every step runs, and the target
+# fails if any of them failed.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_TOP_CORES ?= 12
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out build/signoff/$(3) > build/signoff/$(3).log 2>&1
@@ -121,21 +123,35 @@ SIGNOFF_RUNS := pta_adapter-base pta_hub-base pta_adapter-final pta_top-base pta
 FINAL_RESULTS = $(FINAL_FLOW_BUILD)/$(1)/results/asap7/$(1)/final
 BASE_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: signoff signoff-layouts signoff-runs signoff-checks-base signoff-checks-final
+.PHONY: signoff signoff-layouts signoff-partition-layouts signoff-top-layouts signoff-runs signoff-partition-runs \
+  signoff-top-runs signoff-verdicts signoff-checks-base signoff-checks-final
 signoff:
 	status=0; \
-	$(MAKE) signoff-layouts || exit 1; \
-	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) signoff-partition-layouts || exit 1; \
+	$(MAKE) signoff-partition-runs & runs=$$!; \
+	$(MAKE) signoff-top-layouts || status=1; \
+	wait $$runs || status=1; \
+	$(MAKE) signoff-top-runs || status=1; \
+	$(MAKE) signoff-verdicts || status=1; \
 	$(MAKE) signoff-checks-base || status=1; \
 	$(MAKE) signoff-checks-final || status=1; \
 	exit $$status
 
-signoff-layouts:
-	$(MAKE) -j 2 abstract-pta_adapter abstract-pta_hub
+signoff-layouts: signoff-partition-layouts
+	$(MAKE) signoff-top-layouts
+
+signoff-partition-layouts:
+	$(MAKE) -j 4 abstract-pta_adapter abstract-pta_hub final-adapter final-hub-layout
+
+signoff-top-layouts:
 	$(MAKE) route-pta_top
 	$(MAKE) final-top
 
-signoff-runs:
+signoff-runs: signoff-partition-runs
+	$(MAKE) signoff-top-runs
+	$(MAKE) signoff-verdicts
+
+signoff-partition-runs:
 	mkdir -p build/signoff
 	status=0; \
 	$(call signoff_run,pta_adapter,$(SIGNOFF_CORES),pta_adapter-base) & adapter=$$!; \
@@ -144,8 +160,17 @@ signoff-runs:
 	wait $$adapter || status=1; \
 	wait $$hub || status=1; \
 	wait $$final || status=1; \
+	exit $$status
+
+signoff-top-runs:
+	mkdir -p build/signoff
+	status=0; \
 	$(call signoff_run,pta_top,$(SIGNOFF_TOP_CORES),pta_top-base) || status=1; \
 	$(call signoff_run,pta_top-final,$(SIGNOFF_TOP_CORES),pta_top-final) || status=1; \
+	exit $$status
+
+signoff-verdicts:
+	status=0; \
 	for run in $(SIGNOFF_RUNS); do \
 	  tail -n 1 build/signoff/$$run.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff/$$run.log || status=1; \

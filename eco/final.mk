@@ -66,18 +66,25 @@ final-outline-all:
 	exit $$status
 
 # The final revision's adapter, laid out again with its views for the top.
-final-adapter: final-rtl
+# Its netlist is built first on its own, since the hub's floorplan reads it
+# too and the two layouts can run side by side.
+final-adapter-synth: final-rtl
+	$(MAKE) synth-pta_adapter RTL_ROOT=$(FINAL_DIR)/rtl FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final
+
+final-adapter: final-adapter-synth
 	$(MAKE) abstract-pta_adapter RTL_ROOT=$(FINAL_DIR)/rtl FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final
 
 # The hub is the same design in both revisions. Built from the patched copy,
 # its netlist and its routed netlist must equal the base hub's.
-final-hub: final-rtl
-	$(MAKE) abstract-pta_hub RTL_ROOT=$(FINAL_DIR)/rtl FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final
+final-hub: final-hub-layout
 	$(MAKE) route-pta_hub
 	cmp $(FLOW_BUILD)/pta_hub/synth/synth.v $(FINAL_FLOW_BUILD)/pta_hub/synth/synth.v
 	cmp $(FLOW_BUILD)/pta_hub/results/asap7/pta_hub/base/6_final.v \
 	  $(FINAL_FLOW_BUILD)/pta_hub/results/asap7/pta_hub/final/6_final.v
 	@echo "pta_hub: the final revision's netlists equal the base's"
+
+final-hub-layout: final-adapter-synth
+	$(MAKE) abstract-pta_hub RTL_ROOT=$(FINAL_DIR)/rtl FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final
 
 # The final top is the base top's routed database with the final adapters'
 # views and layouts and the base hub's. An ECO stage on that database, before
@@ -99,4 +106,4 @@ final-top: final-adapter final-hub
 	$(MAKE) final-top-eco FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final $(FINAL_TOP_HUB)
 	$(MAKE) refinish-pta_top FLOW_BUILD=$(FINAL_FLOW_BUILD) FLOW_VARIANT=final $(FINAL_TOP_HUB)
 
-.PHONY: final-route final-outline final-outline-all final-adapter final-hub final-top
+.PHONY: final-route final-outline final-outline-all final-adapter final-hub final-hub-layout final-adapter-synth final-top
