@@ -302,8 +302,9 @@ After both resets have ended:
 #. Enable the interrupts wanted in IRQ_ENABLE.
 
 The fabric must keep at most 17 non-posted requests outstanding to each port
-(``TRACKER_DEPTH`` + 5 at the built depth of 12),
-and must end by its completion timeout any request that was on a link when its
+(``TRACKER_DEPTH`` + 5 at the built depth of 12), and fewer under the conditions
+that the interface specification gives (Outstanding non-posted requests), and
+must end by its completion timeout any request that was on a link when its
 port was disabled or the macro was reset, because such a request gets no
 completion. Unused adapters can be stopped by clearing their CLOCK_EN bits.
 Disabling, flushing, stopping and restarting a port, the rule for enabling both

@@ -49,8 +49,8 @@ completion (Cpl)       Cpl, CplD, CplLk, CplDLk                      ID
 =====================  ============================================  ==============
 
 AtomicOp requests (FetchAdd, Swap, CAS) are non-posted and routed by address.
-A non-posted TLP is one beat long, except a CAS with a 4-DW header and more than
-4 DW of operands, which is two.
+A non-posted TLP is one beat long, except a CAS whose header and operands
+together exceed 8 DW, which is two.
 
 Header fields that the subsystem reads, in the DW layout above:
 
@@ -597,6 +597,16 @@ free, and a posted TLP while at least four are. The limit therefore holds while
 no more than 26 - ``TRACKER_DEPTH`` TLPs of the port's other classes (14 as
 built) wait in the adapter. Posted TLPs and completions that wait there for
 their own credits lower it for as long as they wait.
+
+The limit also holds only while no posted TLP of the port waits in the hub's
+posted queue. Nothing passes such a TLP in the hub, so every later request of
+the port waits behind it there and the tracker's share is not used. While one
+waits, the port holds 8 requests in the hub's non-posted queue, and the 9th
+stops ``fab_dn``: it waits in the hub's intake, and ``fab_dn_ready`` falls once
+two more beats have been taken behind it. This happens, for example, when the
+port's posted path has no credits and ``TRACKER_DEPTH`` - 2 posted TLPs have
+been sent to it, because ``TRACKER_DEPTH`` - 3 of them fill the tracker's
+posted share and the next waits in the hub.
 
 The same slot rule keeps the ordering rules at every depth from 8 to 20. A port
 whose requests and completions both get no credits holds up to

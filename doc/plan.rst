@@ -551,15 +551,29 @@ a beat every cycle and the merge must send one every cycle. Intake, decode and
 buffer writes run at one beat per cycle with no bubble at TLP boundaries, so the
 downstream direction meets the load.
 
-The upstream direction, as built, falls short of it. With a beat from each
-adapter about every four cycles, a merge read meets a write of its port in about
-one cycle in four, so four loaded ports take about 36 + 9 = 45 cycles for four
-TLPs. The adapters' reassembly then fills and their grants slow, so the far sides
-settle at about 45 cycles per posted write toward the fabric, while each
-adapter's own transmit rate, which the throughput target measures, is unaffected.
-With up to three ports loaded the merge keeps up. A staging buffer of five beats
-per port in front of the upstream SRAMs, with the merge's reads first, would meet
-the full load at about 5,200 more flops.
+The upstream direction, as built, falls short of it once more than two ports
+are loaded. A merge read waits in every cycle in which its port's adapter
+writes, about one cycle in four under this load. The adapters' reassembly then
+fills and their grants slow, so the far sides settle at the rate that the merge
+gives. With all four adapters transmitting 256-byte posted writes at full rate,
+the far sides of the loaded ports sending the same on ``tp_rx``, and the fabric
+always ready and accepting, ``fab_up`` carries from each loaded port:
+
+============== ==================================================
+ports loaded   cycles per posted write from each port on fab_up
+============== ==================================================
+1 or 2         35.8 to 36.0
+3              37.2 over 140 writes, 36.95 over 400
+4              42.4
+============== ==================================================
+
+These are the design's rates under that load. The workload run (seed 1, commit
+e030df6) loads all four ports with 48 writes each, and its trace (``+trace``)
+shows 42.5 to 42.7 cycles between each port's writes on ``fab_up`` from its 7th
+write to its 44th. No run measures the other rows. Each adapter's own transmit
+rate, which the throughput target measures, is unaffected. A staging buffer of
+five beats per port in front of the upstream SRAMs, with the merge's reads
+first, would meet the full load at about 5,200 more flops.
 
 Stop and flush
 ~~~~~~~~~~~~~~
