@@ -165,6 +165,11 @@ clk      1.125 GHz (888.8 ps)       all traffic, register file and status
 pclk     100 MHz                    APB only, asynchronous to clk
 ======== ========================== ===============================================
 
+``pclk`` may stop between APB accesses, after the edge that samples PREADY
+high, and must run again from the setup phase of the next access. ``apb_irq`` is
+registered on ``pclk``, so it follows the interrupt status only while ``pclk``
+runs.
+
 In shift mode both clocks run at 10 ns. The chip must give ``clk`` a setup
 uncertainty of no more than 27 ps and a hold uncertainty of no more than 8 ps at
 the macro pin.
@@ -294,8 +299,8 @@ After both resets have ended:
 #. Write HUB_COMPLETER_ID, and each port's windows and bus range (HUB_MEM_*,
    HUB_IO_*, HUB_BUS).
 #. Write each adapter's AD_COMPLETER_ID and initial credits (AD_CREDIT_P,
-   AD_CREDIT_NP, AD_CREDIT_CPL), no larger than the far side's reassembly space
-   (112, 32 and 112 lines for another such adapter).
+   AD_CREDIT_NP, AD_CREDIT_CPL), at least 18, 4 and 18 and no larger than the
+   far side's reassembly space (112, 32 and 112 lines for another such adapter).
 #. Set AD_CTRL[0] (port enable) and then AD_CTRL[3:1] (path enables) of each
    adapter in use, and bring up the far side of each link the same way.
 #. Set HUB_PORT_CTRL[0] of each port in use. Traffic now flows.

@@ -487,6 +487,14 @@ disabled (``cfg_port_enable[N]`` low) or stopped (``cfg_stop[N]`` high). If
 several ports match, the lowest-numbered one takes the TLP. A range whose base is
 above its limit is empty.
 
+A TLP is routed by the enables, stops, windows and bus ranges in force when the
+hub decodes its first beat, as the beat leaves the intake's two-entry buffer.
+While the intake is held, this can be many cycles after ``fab_dn`` took the
+beat, so a TLP taken while a port was stopped goes to that port if the port has
+been restarted by the decode. The enables and stops are applied again until the
+first beat is written, and a port disabled or stopped after the decode takes
+nothing of the TLP, which is then handled as one that matches no port.
+
 ===================================== ===================================================
 TLP                                   port N matches when
 ===================================== ===================================================
@@ -529,13 +537,14 @@ exceptions, both taken out of the port's posted queue in their turn without
 waiting for ``fab_up_accept``. A message (Msg or MsgD) with routing subfield 100
 (local) is discarded and counted as a discard (event 1). PME_TO_Ack (Msg without
 data, routing subfield 101, Message Code 0x1B) is gathered: the hub absorbs
-every PME_TO_Ack that a port sends and notes the port. Once every enabled port
-has sent one, and at least one port is enabled, the hub queues one PME_TO_Ack
-of its own for the fabric and starts a new gather. Sending it counts as event 3.
-An ack that arrives while the hub's own is waiting to be sent counts toward the
-next gather. A port disabled while a gather is pending drops out of it, so its
-removal can complete the gather. Other messages with routing subfield 101 are
-passed on.
+every PME_TO_Ack that a port sends and notes the port. A port counts as enabled
+here when its ``HUB_PORT_CTRL[0]`` is set, whatever its ``AD_CTRL``. Once every
+enabled port has sent one, and at least one port is enabled, the hub queues one
+PME_TO_Ack of its own for the fabric and starts a new gather. Sending it counts
+as event 3. An ack that arrives while the hub's own is waiting to be sent counts
+toward the next gather. A port disabled while a gather is pending drops out of
+it, so its removal can complete the gather. Other messages with routing
+subfield 101 are passed on.
 
 The hub's PME_TO_Ack has a 4-DW header: DW 0 is 0x35000000 (Fmt 001, Type 10101,
 TC 0, no attributes, Length 0), DW 1 holds HUB_COMPLETER_ID as Requester ID in
@@ -778,13 +787,21 @@ cost is at most ``limit - debited``. A receiver counts, per path, the credits of
 every TLP whose last packet arrived or that it discarded, one credit for every
 started four DWs that actually arrived, and frees them when the TLP has left
 upward or was discarded. Because every packet but a TLP's last carries 64 DW, a
-whole TLP counts exactly its cost. When a path has been unable to issue for
-1,024 cycles, its transmitter sends a debit report, and the receiver adds the
-difference between the reported debits and the credits it counted for that path
-to both counts, so that credits of packets lost on the link come back.
+whole TLP counts exactly its cost. A TLP that has failed but stays open, as it
+does after a packet with ``last`` clear and fewer than 64 DW, still counts the
+DWs of its later packets. A packet with ``first`` clear that finds no open TLP
+on its path, because a sequence error or a debit report has ended it, counts
+nothing, and the next debit report returns its credits. When a path has been
+unable to issue for 1,024 cycles, its transmitter sends a debit report, and the
+receiver adds the difference between the reported debits and the credits it
+counted for that path to both counts, so that credits of packets lost on the
+link come back.
 
 Reassembly space per path: P 112 lines, NP 32 lines, Cpl 112 lines. The far side
-must be given initial credits no larger than these.
+must be given initial credits no larger than these. Software must also set each
+``AD_CREDIT_*`` to at least the cost of the largest TLP of its path, 18 for P and
+Cpl and 4 for NP. A path with fewer initial credits never sends such a TLP and
+only repeats its debit report.
 
 Lost packets and grants
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -903,7 +920,12 @@ The adapter flushes in this order:
    a word boundary, and the words not yet taken are dropped. A TLP that had
    already left the issue queue is treated as sent: a non-posted one gets no UR
    completion, and the requester's completion timeout ends it. Event 0 counts it
-   only if its last word was taken.
+   only if its last word was taken. Besides the requests already on the link, at
+   most two non-posted requests are left unanswered this way. The output stage
+   holds at most three words not yet taken, and the shortest request takes two
+   and a half words on the link, so the cut reaches at most two (for example a
+   3-DW read cut after two of its three words, and a CAS behind it that the
+   segmenter had begun).
 #. The non-posted requests in the issue queue, then those in the tracker, oldest
    first, are each answered with a UR completion on ``up`` (event 6 each). Posted
    TLPs and completions are dropped without an event.
@@ -942,10 +964,14 @@ path is disabled, and starts once both are enabled. In the order above the port
 is enabled first, so both sides of the path start together. No TLP is issued
 while the port is disabled.
 
-Clearing a path enable while the port stays enabled resets that path alone in
-the same way. TLPs of its class in reassembly are dropped uncounted, TLPs
-waiting for it in the ordering tracker stay there until it is enabled again, and
-a TLP of its class already in the issue queue is still sent.
+Clearing a path enable while the port stays enabled stops that path alone. Its
+receive side returns to its enable state at once, and TLPs of its class in
+reassembly are dropped uncounted. TLPs waiting for it in the ordering tracker
+stay there until it is enabled again, and a TLP of its class already in the
+issue queue is still sent. The path's transmit credits, debited total and
+sequence number are kept while the enable is low and restart only where the
+adapter sees it rise again, so a TLP still sent from the issue queue takes the
+next sequence number of the old count.
 
 Resets
 ------

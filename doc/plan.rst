@@ -269,6 +269,13 @@ traffic both ways:
    hub needs 9 beats per TLP on ``dn`` and ``up`` (Hub), and the issue unit picks
    the next TLP while the current one is sent.
 
+The target covers only 256-byte posted writes. Short TLPs go at the rate at
+which intake admits them. Streamed from ``fab_dn``, one adapter sends short
+TLPs of alternating classes (about four words each on ``tp_tx``) at one per 6.0
+to 6.4 cycles, while TLPs that already wait in its tracker leave back to back.
+These are the design's rates under that load, and no testbench run measures
+them.
+
 Grant-to-first-word latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -539,8 +546,9 @@ request a cycle, so no order is kept between an unmatched request and a flushed
 one. When the source is full, intake holds the next unmatched non-posted
 request, which stops ``fab_dn``. The PME_TO_Ack gathering keeps one bit per
 port, set when that port's PME_TO_Ack is read out of its queue, and when the set
-covers every enabled port the source sends one PME_TO_Ack of its own, ahead of
-its UR completions. Acks read while that one waits count toward the next gather.
+covers every port that the hub's ``cfg_port_enable`` enables, the source sends
+one PME_TO_Ack of its own, ahead of its UR completions. Acks read while that one
+waits count toward the next gather.
 
 Fabric load
 ~~~~~~~~~~~
@@ -574,6 +582,11 @@ write to its 44th. No run measures the other rows. Each adapter's own transmit
 rate, which the throughput target measures, is unaffected. A staging buffer of
 five beats per port in front of the upstream SRAMs, with the merge's reads
 first, would meet the full load at about 5,200 more flops.
+
+Under the same conditions, 4-DW posted writes from the far sides reach
+``fab_up`` at one per 8.5 cycles from one port, and at one per 8 cycles in all
+from four ports. These too are the design's rates under that load, and no
+testbench run measures them.
 
 Stop and flush
 ~~~~~~~~~~~~~~
