@@ -160,13 +160,14 @@ First review
        not another, and with relaxed ordering posted writes leave out of order,
        so a count of older posted TLPs is wrong either way.
      - minor
-     - Each descriptor holds a mask of older posted entries from the base
-       revision on.
+     - Each non-posted and completion descriptor holds a mask of older posted
+       entries from the base revision on. Posted TLPs keep their order in both
+       revisions.
      - Murphi ``issue_base`` and ``issue_rtl``, with the variants
        ``MASK_NOT_SET`` and ``NO_MASK_BYPASS``, which fail; Murphi
        ``issue_final``, with the variant ``IDO_IGNORES_ID``, which fails;
-       ``ordering`` on the base revision; ``ordering`` on the final revision
-       (to come)
+       ``ordering`` on both revisions, which in the final revision ends with
+       one pass of ``relaxed`` and of ``id_based``
 
 Second review
 -------------

@@ -382,18 +382,22 @@ below. The hub applies the table as it stands in both revisions.
 
 Final revision exceptions (adapter transmit only):
 
-- A posted request with RO set may pass an older posted request. A posted
-  request with IDO set may pass an older posted request whose Requester ID
-  differs from its own.
 - A non-posted request with IDO set may pass an older posted request whose
   Requester ID differs from its own. RO does not let a non-posted request pass.
 - A completion with RO set may pass an older posted request. A completion with
   IDO set may pass an older posted request whose Requester ID differs from the
   completion's Completer ID.
 
-Posted TLPs can then leave the adapter out of order. Completions keep their order
-among themselves, so completions with the same transaction ID never pass each
-other.
+The PCIe rules also let a posted request with RO set, or with IDO set and
+another Requester ID, pass an older posted request. The adapter does not take
+that freedom, and posted TLPs leave it in arrival order in both revisions.
+
+A TLP passes only the posted TLPs that are older than it in the adapter's
+tracker. A posted TLP that is still in the hub's downstream queue holds every
+later non-posted request and completion of the port there, as the table
+requires. Non-posted requests and completions keep their order within their
+class, so a TLP that may pass waits behind an older one of its class that may
+not, and completions with the same transaction ID never pass each other.
 
 Choice among eligible classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -109,7 +109,9 @@ adds the grant and puts the pick into the issue queue. A pick needs the issue
 queue to hold fewer than two entries, and intake writes only into a queue that
 has room, both judged from the flops. A new entry's mask holds the posted slots
 that are valid and not picked in the same cycle, less those the revision's rules
-let it pass.
+let it pass. In the final revision's copy of the model a posted entry's mask
+holds every such slot in both revisions, because the adapter keeps posted TLPs
+in order.
 
 Beside the design state the model keeps, for every entry, the set of posted
 entries that were older and still held when it entered. At every pick it checks
@@ -169,13 +171,18 @@ the marked descriptor is held exactly once until taken  invariant
 every held descriptor can issue once intake stops       invariant
 ======================================================  =========================
 
-In the final configuration a posted TLP may pass an older posted TLP when it has
-relaxed ordering set, or ID-based ordering set and a different requester ID. A
-non-posted request may pass one only with ID-based ordering set and a different
-requester ID. A completion may pass one with relaxed ordering set, or with
-ID-based ordering set and a completer ID different from the posted TLP's
-requester ID (PCI Express Base Specification, section 2.4.1, Transaction
-Ordering Rules).
+The ordering check allows what the PCI Express rules allow (PCI Express Base
+Specification, section 2.4.1, Transaction Ordering Rules). In the final
+configuration a non-posted request may pass an older posted TLP only with
+ID-based ordering set and a different requester ID, and a completion with
+relaxed ordering set, or with ID-based ordering set and a completer ID different
+from the posted TLP's requester ID. The rules would also let a posted TLP with
+relaxed ordering, or with ID-based ordering and another requester ID, pass an
+older one. The model of the base sources sets the design's masks by the same
+rules, so its final configuration lets a posted TLP pass too. The final
+revision's copy keeps posted entries in order, as the final RTL does, under a
+constant ``POSTED_PASSES`` that is 0 in the design, and adds a check that no
+posted pick passes an older posted TLP (error at every pick).
 
 Running the models
 ------------------
@@ -358,9 +365,13 @@ under the next heading as well.
 #. The credit check reads the counters' flops, and a pick's debit is written at
    the edge of the pick. Where candidates are registered a cycle ahead, a class
    picked in one cycle has no candidate in the next.
-#. In the final revision each posted entry has a mask of the posted entries it
-   waits for, and the posted candidate is the oldest posted entry with an empty
-   mask, which needs an age order among posted slots.
+#. Posted entries keep their order in both revisions. In the final revision's
+   copy each posted entry's mask holds every older posted entry, so the posted
+   candidate, the oldest posted entry with an empty mask, is always the oldest
+   posted entry, which the RTL's posted FIFO gives without an age order. The
+   model of the base sources masks posted entries by the pass rules in its final
+   configuration, which needs an age order among posted slots that the RTL does
+   not have.
 
 Differences from the Interface specification
 --------------------------------------------
@@ -400,13 +411,15 @@ module              contents
 ``routing.py``      hub routing downstream by window, bus range and message
                     routing, upstream message handling, PME_TO_Ack gathering
 ``ordering.py``     what PCIe lets pass, what must be able to pass, and what the
-                    subsystem lets pass in each revision
+                    subsystem lets pass in each revision (in the final
+                    revision's copy, no posted TLP passes another)
 ``pta_model.py``    256-bit beats, adapter transmitter, flush, receive helper
 ``test_model.py``   self-test, ``python3 -m unittest`` from ``model/``
 ``make_cases.py``   writes ``tests/cases``
 ==================  ===========================================================
 
-The self-test has 51 tests. Its known answers were worked out by hand from the
+The self-test has 51 tests, and 52 in the final revision's copy, which checks
+that the adapter keeps posted TLPs in order. Its known answers were worked out by hand from the
 rules: the LCRC of ``123456789`` is 0xFC891918 (the catalogue check value of
 this CRC), of no bytes 0x00000000, of FF FF FF FF 0xFFFFFFFF and of
 FF FF FF FE 0xFB3EE248 (the polynomial, inverted). The LCRC is also compared on

@@ -146,11 +146,10 @@ The tracker holds one queue of descriptors per class, ``TRACKER_DEPTH`` entries
 each (planned 16, accepted 8 to 20, 12 as built), in flops. In the base revision
 a descriptor holds the TLP's size in DWs and its slot, and each NP and Cpl
 descriptor also holds a mask of the older posted entries that it must wait for.
-The final revision adds the RO and IDO bits and the Requester ID (the Completer
-ID for a completion). The mask is set at entry from the posted entries then in
-the tracker. Each bit clears one cycle after that posted TLP issues, which keeps
-the mask fan-out out of the pick, and an entry written in that cycle leaves the
-bit out. A count per class tracks how many of its entries are complete in their
+The final revision adds the Requester ID of each P entry (Final revision). The
+mask is set at entry from the posted entries then in the tracker. Each bit
+clears one cycle after that posted TLP issues, which keeps the mask fan-out out
+of the pick, and an entry written in that cycle leaves the bit out. A count per class tracks how many of its entries are complete in their
 slots, and only a complete head is a candidate.
 
 Base revision rules:
@@ -196,8 +195,8 @@ the pick.
 The two-entry issue queue lets the next pick be made while the segmenter sends
 the current TLP, so TLPs of different classes follow each other without a
 bubble. The credit loop must close at placed timing with at least 20% of the
-period to spare (178 ps at SS), because the final revision adds the
-relaxed-ordering and ID-based-ordering terms to it.
+period to spare (178 ps at SS). The final revision applies its pass rules when a
+descriptor enters the tracker, so the loop is the same in both revisions.
 
 Segmenter
 ~~~~~~~~~
@@ -1274,40 +1273,80 @@ Final revision
 --------------
 
 The final RTL drop adds the relaxed-ordering and ID-based-ordering pass rules
-of the PCIe specification to the tracker and the eligibility logic. As they apply
-here:
+of the PCIe specification to the tracker. The adapter uses them only to let a
+non-posted request or a completion pass older posted TLPs:
 
 ====== ========================================================================
-later  may pass an older posted request when
+later  may pass an older posted request in the adapter when
 ====== ========================================================================
-P      it has RO set; or it has IDO set and the two Requester IDs differ
+P      never, as in the base revision
 NP     it has IDO set and the two Requester IDs differ (RO gives nothing)
 Cpl    it has RO set; or it has IDO set and its Completer ID differs from the
        posted request's Requester ID
 ====== ========================================================================
 
-The descriptors gain the TLP's RO and IDO bits and its Requester ID (the
-Completer ID for a completion), which the base RTL does not keep. For NP and Cpl
-the rules enter only at a descriptor's entry: its mask holds the older posted
-entries that it may not pass, rather than all of them. Posted TLPs
-may pass each other as well, so in the final revision every P entry also carries
-a mask of older P entries, set by the same rules, and the P candidate becomes the
-oldest P entry with an empty mask. The base RTL keeps its P entries in a FIFO
-with no mask, so the drop also turns the P queue into an array with a free list
-and removal from the middle. Each entry's "mask empty" bit is kept in a flop, so
-the candidate stage gains an age-ordered choice over the P entries and the pick
-stage gains nothing. NP and Cpl keep their order within their class, so
-completions with the same transaction ID never pass each other. The hub is
-unchanged.
+The rules apply when a descriptor enters the tracker. Intake passes the entering
+TLP's RO and IDO bits and DW 1 [31:16] (the Requester ID of a request, the
+Completer ID of a completion) to the tracker with the descriptor, and the
+tracker keeps that ID for each P entry. An NP or Cpl entry's mask then holds
+only the older posted entries that it may not pass, and its head is released
+when the mask is empty, as in the base revision. The candidate stage, the pick
+and the credit update are those of the base revision, with the same register
+names. The added logic is twelve 16-bit ID registers and, at entry, twelve ID
+comparisons into the mask bits, all fed from intake's input register.
 
-The drop comes as a patch in ``eco/``, applied by make to a copy of the RTL. The
-adapter is then implemented again from the base revision's floorplan (outline,
-pins, SRAM places and power grid unchanged), about 8% larger, and the top reuses
-its base floorplan and partition places. Each level's sign-off configuration
-takes the revision as a variable (``rev = base`` or ``final``), so both revisions
-meet the same limits. A script compares the final revision's outline, pins,
+The PCIe rules also let a posted request with RO, or with IDO and another
+Requester ID, pass an older posted request. The adapter keeps posted TLPs in
+order instead, for these reasons:
+
+- All posted TLPs go on one path against one credit counter, and intake
+  completes them in arrival order. The oldest P entry is therefore the first
+  that could issue, unless its cost does not fit the available credits.
+- Letting a smaller write pass there would need a credit check per entry and an
+  age-ordered choice among twelve entries in the candidate stage, and a steady
+  stream of small writes could then hold a full-size write back without limit.
+- A mask of older P entries alone, with the oldest released P entry as the
+  candidate, would change nothing, because the oldest P entry always has an
+  empty mask.
+
+The P queue therefore stays a FIFO, and the posted-write throughput and the
+latency from a grant are those of the base revision. NP and Cpl keep their order
+within their class, so a TLP that may pass still waits behind an older one of
+its class that may not, and completions with the same transaction ID never pass
+each other. The hub is unchanged and applies the base rules, so a TLP
+passes only posted TLPs that have already reached the adapter's tracker.
+
+The drop comes as a patch in ``eco/``, which ``make final-rtl`` applies to a
+copy of the RTL, testbench, design descriptions and models in ``build/final``.
+The adapter is then implemented again from the base revision's floorplan
+(outline, pins, SRAM places and power grid unchanged), and the top reuses its
+base floorplan and partition places. Each level's sign-off configuration takes
+the revision as a variable (``rev = base`` or ``final``), so both revisions meet
+the same limits. A script compares the final revision's outline, pins,
 partition places and SRAM places with the base. Before the base outline is
 frozen, a trial of the final RTL is placed in it and must meet placed timing.
+
+In the final revision the design descriptions add ``+rev=final`` to every
+testbench run, and the testbench then checks arrival order against the final
+rules. Its ``ordering`` run ends with one pass of each of two further runs,
+which reach the sign-off bench this way because it takes at most twelve runs:
+
+============== ==================================================================
+run            covers
+============== ==================================================================
+relaxed        posted writes held for credits on ports 0 and 3; a completion
+               with RO must pass them, and a read with RO, a completion without
+               RO and a posted write with RO must wait
+id_based       posted writes of two requesters held for credits on ports 1 and
+               2; a read and a completion with IDO and a third ID must pass
+               them, and a read with IDO of a held write's requester, a
+               completion with IDO of a held write's requester as its
+               completer, and a posted write with IDO must wait
+============== ==================================================================
+
+The final revision's issue model keeps posted entries in order and checks that
+no posted pick passes an older posted TLP, and its reference model lets no
+posted TLP pass another (Protocol and reference models).
 
 Verification
 ------------

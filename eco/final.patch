@@ -97,258 +97,6 @@
      ],
      "timescale": "1ns/1ps"
    },
---- a/doc/design_review.rst
-+++ b/doc/design_review.rst
-@@ -165,8 +165,7 @@
-      - Murphi ``issue_base`` and ``issue_rtl``, with the variants
-        ``MASK_NOT_SET`` and ``NO_MASK_BYPASS``, which fail; Murphi
-        ``issue_final``, with the variant ``IDO_IGNORES_ID``, which fails;
--       ``ordering`` on the base revision; ``ordering`` on the final revision
--       (to come)
-+       ``ordering``, ``relaxed`` and ``id_based`` on both revisions
- 
- Second review
- -------------
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -382,18 +382,22 @@
- 
- Final revision exceptions (adapter transmit only):
- 
--- A posted request with RO set may pass an older posted request. A posted
--  request with IDO set may pass an older posted request whose Requester ID
--  differs from its own.
- - A non-posted request with IDO set may pass an older posted request whose
-   Requester ID differs from its own. RO does not let a non-posted request pass.
- - A completion with RO set may pass an older posted request. A completion with
-   IDO set may pass an older posted request whose Requester ID differs from the
-   completion's Completer ID.
- 
--Posted TLPs can then leave the adapter out of order. Completions keep their order
--among themselves, so completions with the same transaction ID never pass each
--other.
-+The PCIe rules also let a posted request with RO set, or with IDO set and
-+another Requester ID, pass an older posted request. The adapter does not take
-+that freedom, and posted TLPs leave it in arrival order in both revisions.
-+
-+A TLP passes only the posted TLPs that are older than it in the adapter's
-+tracker. A posted TLP that is still in the hub's downstream queue holds every
-+later non-posted request and completion of the port there, as the table
-+requires. Non-posted requests and completions keep their order within their
-+class, so a TLP that may pass waits behind an older one of its class that may
-+not, and completions with the same transaction ID never pass each other.
- 
- Choice among eligible classes
- ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
---- a/doc/models.rst
-+++ b/doc/models.rst
-@@ -109,7 +109,8 @@
- queue to hold fewer than two entries, and intake writes only into a queue that
- has room, both judged from the flops. A new entry's mask holds the posted slots
- that are valid and not picked in the same cycle, less those the revision's rules
--let it pass.
-+let it pass. A posted entry's mask holds every such slot in both revisions,
-+because the adapter keeps posted TLPs in order.
- 
- Beside the design state the model keeps, for every entry, the set of posted
- entries that were older and still held when it entered. At every pick it checks
-@@ -163,19 +164,40 @@
- ======================================================  =========================
- no pick passes an older posted TLP unless the rules     error at every pick
- allow it (base: never)
-+no posted pick passes an older posted TLP               error at every pick
- no pick beyond its path's credits                       error at every pick
- credits conserved (counter + outstanding = initial)     invariant
- the marked descriptor is held exactly once until taken  invariant
- every held descriptor can issue once intake stops       invariant
- ======================================================  =========================
- 
--In the final configuration a posted TLP may pass an older posted TLP when it has
--relaxed ordering set, or ID-based ordering set and a different requester ID. A
--non-posted request may pass one only with ID-based ordering set and a different
--requester ID. A completion may pass one with relaxed ordering set, or with
--ID-based ordering set and a completer ID different from the posted TLP's
--requester ID (PCI Express Base Specification, section 2.4.1, Transaction
--Ordering Rules).
-+The ordering check allows what the PCI Express rules allow (PCI Express Base
-+Specification, section 2.4.1, Transaction Ordering Rules). In the final
-+configuration a non-posted request may pass an older posted TLP only with
-+ID-based ordering set and a different requester ID, and a completion with
-+relaxed ordering set, or with ID-based ordering set and a completer ID different
-+from the posted TLP's requester ID. The rules would also let a posted TLP with
-+relaxed ordering, or with ID-based ordering and another requester ID, pass an
-+older one. The design does not, and the second check holds it to that.
-+
-+Two runs by hand go beyond ``make model``, because each takes longer than its
-+five minutes. Both use the final settings with the RTL's pipelining
-+(``CANDIDATE_STAGE=1 CLEAR_DELAY=1``), the form in which the final revision is
-+built:
-+
-+=====================================  ==========  ====  ======================
-+settings added to the final ones       states      s     result
-+=====================================  ==========  ====  ======================
-+RTL pipelining                         4,157,814   508   pass
-+RTL pipelining, ``POSTED_PASSES=1``    4,050,640   948   pass, no posted pick
-+                                                         ahead of an older one
-+=====================================  ==========  ====  ======================
-+
-+``POSTED_PASSES=1`` masks posted entries by the pass rules instead of by age,
-+with the oldest released posted entry as the candidate. The second run shows
-+that this never lets a posted TLP leave ahead of an older one, which is one
-+reason the design keeps posted TLPs in a FIFO. Each run is repeated with
-+``model/murphi/run.sh issue`` and the settings above.
- 
- Running the models
- ------------------
-@@ -358,9 +380,10 @@
- #. The credit check reads the counters' flops, and a pick's debit is written at
-    the edge of the pick. Where candidates are registered a cycle ahead, a class
-    picked in one cycle has no candidate in the next.
--#. In the final revision each posted entry has a mask of the posted entries it
--   waits for, and the posted candidate is the oldest posted entry with an empty
--   mask, which needs an age order among posted slots.
-+#. Posted entries keep their order in both revisions. Each posted entry's mask
-+   holds every older posted entry, so the posted candidate, the oldest posted
-+   entry with an empty mask, is always the oldest posted entry, which the RTL's
-+   posted FIFO gives without an age order.
- 
- Differences from the Interface specification
- --------------------------------------------
---- a/doc/plan.rst
-+++ b/doc/plan.rst
-@@ -144,9 +144,8 @@
- each (planned 16, accepted 8 to 20, 12 as built), in flops. In the base revision
- a descriptor holds the TLP's size in DWs and its slot, and each NP and Cpl
- descriptor also holds a mask of the older posted entries that it must wait for.
--The final revision adds the RO and IDO bits and the Requester ID (the Completer
--ID for a completion). The mask is set at entry from the posted entries then in
--the tracker. Each bit clears one cycle after that posted TLP issues, which keeps
-+The final revision adds the Requester ID of each P entry. The mask is set at
-+entry from the posted entries then in the tracker. Each bit clears one cycle after that posted TLP issues, which keeps
- the mask fan-out out of the pick, and an entry written in that cycle leaves the
- bit out. A count per class tracks how many of its entries are complete in their
- slots, and only a complete head is a candidate.
-@@ -194,8 +193,9 @@
- The two-entry issue queue lets the next pick be made while the segmenter sends
- the current TLP, so TLPs of different classes follow each other without a
- bubble. The credit loop must close at placed timing with at least 20% of the
--period to spare (178 ps at SS), because the final revision adds the
--relaxed-ordering and ID-based-ordering terms to it.
-+period to spare (178 ps at SS). That margin was kept for relaxed-ordering and
-+ID-based-ordering terms, but the final revision applies its rules when a
-+descriptor enters the tracker, so the loop is the same in both revisions.
- 
- Segmenter
- ~~~~~~~~~
-@@ -1005,36 +1005,53 @@
- --------------
- 
- The final RTL drop adds the relaxed-ordering and ID-based-ordering pass rules
--of the PCIe specification to the tracker and the eligibility logic. As they apply
--here:
-+of the PCIe specification to the tracker and the eligibility logic. The adapter
-+uses them only to let a non-posted request or a completion pass older posted
-+TLPs:
- 
- ====== ========================================================================
--later  may pass an older posted request when
-+later  may pass an older posted request in the adapter when
- ====== ========================================================================
--P      it has RO set; or it has IDO set and the two Requester IDs differ
-+P      never (the adapter keeps posted TLPs in order)
- NP     it has IDO set and the two Requester IDs differ (RO gives nothing)
- Cpl    it has RO set; or it has IDO set and its Completer ID differs from the
-        posted request's Requester ID
- ====== ========================================================================
- 
--The descriptors gain the TLP's RO and IDO bits and its Requester ID (the
--Completer ID for a completion), which the base RTL does not keep. For NP and Cpl
--the rules enter only at a descriptor's entry: its mask holds the older posted
--entries that it may not pass, rather than all of them. Posted TLPs
--may pass each other as well, so in the final revision every P entry also carries
--a mask of older P entries, set by the same rules, and the P candidate becomes the
--oldest P entry with an empty mask. The base RTL keeps its P entries in a FIFO
--with no mask, so the drop also turns the P queue into an array with a free list
--and removal from the middle. Each entry's "mask empty" bit is kept in a flop, so
--the candidate stage gains an age-ordered choice over the P entries and the pick
--stage gains nothing. NP and Cpl keep their order within their class, so
--completions with the same transaction ID never pass each other. The hub is
--unchanged.
--
--The drop comes as a patch in ``eco/``, applied by make to a copy of the RTL. The
--adapter is then implemented again from the base revision's floorplan (outline,
--pins, SRAM places and power grid unchanged), about 8% larger, and the top reuses
--its base floorplan and partition places. Each level's sign-off configuration
-+The rules enter only at a descriptor's entry. Intake passes the entering TLP's
-+RO and IDO bits and DW 1 [31:16] (the Requester ID of a request, the Completer ID
-+of a completion) to the tracker with the descriptor, and the tracker keeps that
-+ID for every P entry. An NP or Cpl entry's mask then holds the older posted
-+entries that it may not pass, rather than all of them, and the head is released
-+when its mask is empty, as in the base revision. The candidate stage, the pick
-+and the credit update are unchanged, and so are the names of the credit loop's
-+registers. The new logic is twelve 16-bit ID registers and, at entry, twelve ID
-+comparisons into the mask bits, all fed from intake's input register.
-+
-+The PCIe rules also let a posted request with RO, or with IDO and another
-+Requester ID, pass an older posted request. The adapter keeps posted TLPs in
-+order instead, for these reasons:
-+
-+- All posted TLPs go on one path against one credit counter, and intake
-+  completes them in arrival order. The oldest P entry is therefore the first
-+  that could issue, except when its cost does not fit the available credits.
-+- Letting a smaller write pass there would need a credit check per entry and an
-+  age-ordered choice among twelve entries in the candidate stage, and a steady
-+  stream of small writes could then hold a full-size write back without limit.
-+- A mask of older P entries alone, with the oldest released P entry as the
-+  candidate, would change nothing: the oldest P entry always has an empty mask.
-+
-+The P queue therefore stays a FIFO, and the posted-write throughput and the
-+latency from a grant are those of the base revision. NP and Cpl keep their order
-+within their class, so completions with the same transaction ID never pass each
-+other, and a released head can still wait behind an older one of its class that
-+is not. The hub is unchanged and applies the base rules, so a TLP passes only
-+posted TLPs that have already reached the adapter.
-+
-+The drop comes as a patch in ``eco/``, which ``make final-rtl`` applies to a copy
-+of the sources in ``build/final``. The adapter is then implemented again from
-+the base revision's floorplan (outline, pins, SRAM places and power grid
-+unchanged), and the top reuses its base floorplan and partition places. Each level's sign-off configuration
- takes the revision as a variable (``rev = base`` or ``final``), so both revisions
- meet the same limits. A script compares the final revision's outline, pins,
- partition places and SRAM places with the base. Before the base outline is
-@@ -1064,7 +1081,18 @@
-                a lone TLP that ends in half 0 leaves without waiting
- ordering       mixed P, NP and Cpl with credits and ready withheld per class at
-                each hop; checks the passing rules, round-robin and the hub's
--               send order and merge, with ``fab_up_accept`` per class
-+               send order and merge, with ``fab_up_accept`` per class; ends
-+               with one pass of ``relaxed`` and of ``id_based``
-+relaxed        posted writes held for credits on ports 0 and 3; a completion
-+               with RO must pass them in the final revision and wait in the
-+               base; a read with RO, a completion without RO and a posted write
-+               with RO must wait in both
-+id_based       posted writes of two requesters held for credits on ports 1 and
-+               2; a read and a completion with IDO and a third ID must pass
-+               them in the final revision and wait in the base; a read with IDO
-+               of a held write's requester, a completion with IDO of a held
-+               write's requester as its completer, and a posted write with IDO
-+               must wait in both
- errors         LCRC, length, sequence and path errors, misframed sop markers,
-                padding, lost packets and lost grants; counters, interrupts, debit
-                reports and credit recovery
-@@ -1091,6 +1119,12 @@
-                ports unaffected, enable ignored until the flush ends
- ============== ==================================================================
- 
-+The final revision's design descriptions add ``+rev=final`` to every run. The
-+testbench then checks arrival order against the final rules, and ``relaxed`` and
-+``id_based`` expect the passing TLPs to pass. Without it they expect strict
-+order, as the base revision gives. Because the sign-off bench takes at most
-+twelve runs, ``relaxed`` and ``id_based`` reach it through ``ordering``.
-+
- Assertions in the RTL:
- 
- ======================== ==========================================================
 --- a/model/murphi/issue.m
 +++ b/model/murphi/issue.m
 @@ -25,6 +25,10 @@
