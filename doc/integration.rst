@@ -219,11 +219,11 @@ checked with zero minimum delay on every port.
 
 ``tpN_tx_ready`` and ``fab_up_ready`` act on the output registers in the cycle
 they arrive, and the transport layer and fabric see standard valid/ready
-handshakes with two exceptions. When software disables a port, ``tpN_tx_valid``
+handshakes with one exception. When software disables a port, ``tpN_tx_valid``
 may fall before its word is taken, because the packet in progress is abandoned.
-While the hub is stopped, a TLP that it admitted against ``fab_up_accept`` waits
-for the restart, so the fabric keeps that room. ``tpN_rx_ready`` and
-``fab_dn_ready`` come from flops.
+When software stops every port, the hub's stop completes only once every
+upstream TLP that has reached the hub has gone out on ``fab_up``, so it waits
+for ``fab_up_accept``. ``tpN_rx_ready`` and ``fab_dn_ready`` come from flops.
 
 Physical data
 -------------

@@ -868,7 +868,8 @@ sends no other, and raises ``sts_stopped[N]``. The top then raises the adapter's
 It then drives every valid and ready output low and raises ``sts_idle``, the
 top closes the gate, and ``CLOCK_STATUS[N]`` falls. The top reads each status
 level only after it has let seven cycles (nine for an adapter, whose links
-pass the relay) pass for the request to reach the partition, and it waits for each level without a time limit. How long a stop
+pass the relay) pass for the request to reach the partition, and it waits for
+each level without a time limit. How long a stop
 takes depends on the far side finishing its packet and TLP, on ``tp_tx_ready``,
 and on ``up_ready``: reassembly can hold 256 lines of complete TLPs, and they
 leave only as fast as the hub's upstream buffer, and so ``fab_up_accept``,
@@ -877,20 +878,28 @@ except broadcasts, and TLPs already queued for it stay queued.
 
 Software restarts it by setting ``CLOCK_EN[N]``. The gate opens first, then the
 adapter's stop request falls, then the hub's, and ``CLOCK_STATUS[N]`` rises.
-Traffic resumes where it stopped.
+Traffic resumes where it stopped. A port or path of the adapter disabled while
+its gate was closed is flushed or restarted first (Disabling and flushing a
+port).
 
-The hub's gate closes when ``CLOCK_EN[4]`` is clear, every adapter's gate is
-closed with its ``CLOCK_EN`` bit clear, and every port reports stopped. With all
-four stop requests high the hub also stops its fabric interfaces at TLP
-boundaries:
+The hub's gate closes once ``CLOCK_EN[4]`` is clear, every adapter's gate is
+closed with its ``CLOCK_EN`` bit clear, and every port reports stopped, and
+these have held for seven cycles. With all four stop requests high the hub also
+stops its fabric interfaces at TLP boundaries:
 
 - ``fab_dn_ready`` falls once the TLP being taken has been taken whole, and stays
   low. TLPs already taken may stay in the hub's intake until the restart.
-- The merge starts no further TLP on ``fab_up`` and finishes every TLP whose
-  beats it has begun to read. It may still admit a TLP against
-  ``fab_up_accept``, and such a TLP starts only after the restart, so the fabric
-  must keep the room that it admitted reserved while the hub is stopped.
-- ``sts_stopped`` is all ones only after both interfaces have stopped.
+- The merge goes on passing upstream TLPs to ``fab_up`` as ``fab_up_accept``
+  admits them, so that adapters that are still draining can finish. Only once
+  no adapter is sending on ``up`` and the upstream queues are empty does it
+  start no further TLP. The hub's own TLPs (UR completions and PME_TO_Ack) then
+  wait until the restart.
+- While no adapter is sending on ``up``, a port's ``sts_stopped`` also waits for
+  the merge to have stopped at a TLP boundary with its upstream queues empty.
+  ``sts_stopped`` is therefore all ones, and the hub's gate may close, only once
+  every upstream TLP that reached the hub has gone out on ``fab_up`` and
+  ``fab_up`` is at a TLP boundary. How long that takes depends on
+  ``fab_up_accept``.
 
 Setting ``CLOCK_EN[4]`` opens the hub's gate. An adapter gate opens only while
 the hub's gate is open, so software opens the hub first.
@@ -945,7 +954,19 @@ the port is enabled, and one written while the port is disabled waits for the
 enable.
 
 The adapter ignores ``cfg_port_enable`` until ``sts_idle`` has risen, so a port
-enabled again too early comes up when its flush ends. A disabled port is brought
+enabled again too early comes up when its flush ends.
+
+A stopped adapter cannot see its enables, so the top remembers a port enable or
+a path enable of the adapter that is low at any time while its gate is closed.
+When the gate opens again, the top holds that enable low at the adapter for the
+adapter's first cycles, so the adapter flushes the port, or restarts the path,
+exactly as if the enable had fallen while it ran. It then comes up by the
+bring-up order if software has set the enable again. Its non-posted requests are
+answered with UR completions (event 6) as for a running adapter.
+``AD_STATUS[0]`` reads 0 while such a port disable is pending and until the
+flush after the gate opens has ended, so software that polls ``AD_STATUS[0]``
+after disabling a stopped adapter waits until it has set ``CLOCK_EN[N]`` again
+and the flush has ended. A disabled port is brought
 back by the bring-up order below, and its far side with it, under the rule for
 enabling both ends again (Lost packets and grants).
 
@@ -1124,8 +1145,10 @@ HUB_MEM_*, IO, BUS  ``cfg_mem_base``, ``cfg_mem_limit``, ``cfg_io_base``,
                     ``cfg_bus_subordinate`` of port N; bits [19:0] of the _LO
                     registers and [11:0] of the I/O registers are reserved
 AD_CTRL             ``cfg_port_enable`` and ``cfg_path_enable`` of adapter N
-AD_STATUS           [0] ``sts_idle``, [1] gate open, [2] set by an accepted
-                    write of AD_DLLP_TX, cleared by ``sts_dllp_tx_done``
+AD_STATUS           [0] ``sts_idle``, but 0 while a port disable made with the
+                    gate closed is pending (Disabling and flushing a port),
+                    [1] gate open, [2] set by an accepted write of AD_DLLP_TX,
+                    cleared by ``sts_dllp_tx_done``
 AD_CREDIT_*         ``cfg_init_credit`` of adapter N, which a path reads at its
                     enable, at the end of a flush and at each grant it receives
 AD_COMPLETER_ID     ``cfg_completer_id`` of adapter N

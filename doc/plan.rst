@@ -597,13 +597,18 @@ Its queued TLPs stay.
 When all four stop requests are high the hub stops its fabric interfaces before
 its gate closes. Intake lowers ``fab_dn_ready`` once the TLP being taken has
 been taken whole and keeps it low, and then reports itself stopped, with any
-TLPs it holds left in place. Only then does the merge stop: it starts no
-further TLP and finishes every TLP whose beats it has begun to read. The
+TLPs it holds left in place. The merge goes on passing upstream TLPs to
+``fab_up`` as ``fab_up_accept`` admits them, so that adapters that are still
+draining can finish. Only once intake has stopped, no adapter is sending on
+``up`` and the upstream queues are empty does the merge stop: it starts no
+further TLP and finishes every TLP whose beats it has begun to read, and the
+hub's own TLPs (UR completions and PME_TO_Ack) wait until the restart. The
 upstream side stops after the downstream side because a TLP still arriving may
-wait for the UR source, which drains upstream. A port whose stop has not yet
-been reported waits for both before it raises ``sts_stopped``. The merge may
-still pick a TLP against ``fab_up_accept`` while stopped, and that TLP starts
-after the restart.
+wait for the UR source, which drains upstream. While no adapter is sending on
+``up``, a port's ``sts_stopped`` also waits for the merge to have stopped at a
+TLP boundary with its upstream queues empty. All four ports therefore report
+stopped only once every upstream TLP that reached the hub has gone out on
+``fab_up`` and ``fab_up`` is at a TLP boundary.
 
 A broadcast that waits for room in the posted queue of a port already stopped
 holds intake, and if the fabric is in the middle of a TLP then, intake never
@@ -714,8 +719,18 @@ times cover the request's way into the partition and the status's way back
 (the adapter's links pass a relay register each way), so a level from before
 the request is never taken. On a set bit it opens the gate
 (only while the hub's gate is open), then releases the adapter, then the hub's
-port. The hub's gate closes when ``CLOCK_EN[4]`` is clear, every adapter gate is
-closed with its bit clear, and all four ports report stopped.
+port. The hub's gate closes once ``CLOCK_EN[4]`` is clear, every adapter gate is
+closed with its bit clear, and all four ports report stopped, and these have
+held for seven cycles.
+
+A closed adapter cannot see its enables, so the top remembers each port enable
+and path enable of an adapter that is low at any time while the adapter's gate
+is closed. When the gate opens again, the top holds that enable low at the
+adapter for the adapter's first cycles, so the adapter flushes the port, or
+restarts the path, exactly as if the enable had fallen while it ran, and comes
+up afterwards if software has set the enable again. While such a port disable
+is pending, and until the adapter's flush has begun, AD_STATUS[0] reads 0
+instead of ``sts_idle``.
 
 Clocking and resets
 -------------------
