@@ -184,6 +184,26 @@ revision's copy keeps posted entries in order, as the final RTL does, under a
 constant ``POSTED_PASSES`` that is 0 in the design, and adds a check that no
 posted pick passes an older posted TLP (error at every pick).
 
+Two runs of the final revision's copy go beyond ``make model``, because each
+takes longer than its five minutes. Both use the final settings with the RTL's
+pipelining (``CANDIDATE_STAGE=1 CLEAR_DELAY=1``), the form in which the final
+revision is built. The figures are from ``model/murphi/run.sh issue`` in the copy
+that ``make final-rtl`` writes at commit e030df6, with Rumur 2025.02.02 on two
+threads while a build shared the machine:
+
+=====================================  ==========  ====  ======================
+settings added to the final ones       states      s     result
+=====================================  ==========  ====  ======================
+RTL pipelining                         4,157,814   543   pass
+RTL pipelining, ``POSTED_PASSES=1``    4,050,640   537   pass, no posted pick
+                                                         ahead of an older one
+=====================================  ==========  ====  ======================
+
+``POSTED_PASSES=1`` masks posted entries by the pass rules instead of by age,
+with the oldest released posted entry as the candidate. The second run shows
+that this never lets a posted TLP leave ahead of an older one, which is one
+reason the design keeps posted TLPs in a FIFO.
+
 Running the models
 ------------------
 
@@ -419,8 +439,8 @@ module              contents
 ==================  ===========================================================
 
 The self-test has 51 tests, and 52 in the final revision's copy, which checks
-that the adapter keeps posted TLPs in order. Its known answers were worked out by hand from the
-rules: the LCRC of ``123456789`` is 0xFC891918 (the catalogue check value of
+that the adapter keeps posted TLPs in order. Its known answers were worked out
+by hand from the rules: the LCRC of ``123456789`` is 0xFC891918 (the catalogue check value of
 this CRC), of no bytes 0x00000000, of FF FF FF FF 0xFFFFFFFF and of
 FF FF FF FE 0xFB3EE248 (the polynomial, inverted). The LCRC is also compared on
 random data with the reflected CRC-32 of the bit-reversed bytes. Other known

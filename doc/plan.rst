@@ -149,8 +149,9 @@ descriptor also holds a mask of the older posted entries that it must wait for.
 The final revision adds the Requester ID of each P entry (Final revision). The
 mask is set at entry from the posted entries then in the tracker. Each bit
 clears one cycle after that posted TLP issues, which keeps the mask fan-out out
-of the pick, and an entry written in that cycle leaves the bit out. A count per class tracks how many of its entries are complete in their
-slots, and only a complete head is a candidate.
+of the pick, and an entry written in that cycle leaves the bit out. A count per
+class tracks how many of its entries are complete in their slots, and only a
+complete head is a candidate.
 
 Base revision rules:
 
@@ -1328,8 +1329,8 @@ The P queue therefore stays a FIFO, and the posted-write throughput and the
 latency from a grant are those of the base revision. NP and Cpl keep their order
 within their class, so a TLP that may pass still waits behind an older one of
 its class that may not, and completions with the same transaction ID never pass
-each other. The hub is unchanged and applies the base rules, so a TLP
-passes only posted TLPs that have already reached the adapter's tracker.
+each other. The hub is unchanged and applies the base rules, so a TLP passes
+only posted TLPs that have already reached the adapter's tracker.
 
 The drop comes as a patch in ``eco/``, which ``make final-rtl`` applies to a
 copy of the RTL, testbench, design descriptions and models in ``build/final``.
