@@ -869,11 +869,10 @@ It then drives every valid and ready output low and raises ``sts_idle``, the
 top closes the gate, and ``CLOCK_STATUS[N]`` falls. The top reads each status
 level only after it has let seven cycles (nine for an adapter, whose links
 pass the relay) pass for the request to reach the partition, and it waits for
-each level without a time limit. How long a stop
-takes depends on the far side finishing its packet and TLP, on ``tp_tx_ready``,
-and on ``up_ready``: reassembly can hold 256 lines of complete TLPs, and they
-leave only as fast as the hub's upstream buffer, and so ``fab_up_accept``,
-takes them. While the adapter is stopped its port matches nothing in the hub
+each level without a time limit. How long a stop takes depends on the far side
+finishing its packet and TLP, on ``tp_tx_ready``, and on ``up_ready``:
+reassembly can hold 256 lines of complete TLPs, and they leave only as fast as
+the hub's upstream buffer, and so ``fab_up_accept``, takes them. While the adapter is stopped its port matches nothing in the hub
 except broadcasts, and TLPs already queued for it stay queued.
 
 Software restarts it by setting ``CLOCK_EN[N]``. The gate opens first, then the
@@ -954,21 +953,21 @@ the port is enabled, and one written while the port is disabled waits for the
 enable.
 
 The adapter ignores ``cfg_port_enable`` until ``sts_idle`` has risen, so a port
-enabled again too early comes up when its flush ends.
+enabled again too early comes up when its flush ends. A disabled port is brought
+back by the bring-up order below, and its far side with it, under the rule for
+enabling both ends again (Lost packets and grants).
 
-A stopped adapter cannot see its enables, so the top remembers a port enable or
-a path enable of the adapter that is low at any time while its gate is closed.
-When the gate opens again, the top holds that enable low at the adapter for the
-adapter's first cycles, so the adapter flushes the port, or restarts the path,
-exactly as if the enable had fallen while it ran. It then comes up by the
+An adapter whose gate is closed cannot see its enables, so the top remembers a
+port enable or a path enable of the adapter that is low at any time while its
+gate is closed. When the gate opens again, the top holds that enable low at the
+adapter for the adapter's first cycles, so the adapter flushes the port, or
+restarts the path, exactly as if the enable had fallen while it ran. It then comes up by the
 bring-up order if software has set the enable again. Its non-posted requests are
 answered with UR completions (event 6) as for a running adapter.
 ``AD_STATUS[0]`` reads 0 while such a port disable is pending and until the
 flush after the gate opens has ended, so software that polls ``AD_STATUS[0]``
 after disabling a stopped adapter waits until it has set ``CLOCK_EN[N]`` again
-and the flush has ended. A disabled port is brought
-back by the bring-up order below, and its far side with it, under the rule for
-enabling both ends again (Lost packets and grants).
+and the flush has ended.
 
 Bring-up
 ~~~~~~~~

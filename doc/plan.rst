@@ -724,9 +724,9 @@ port. The hub's gate closes once ``CLOCK_EN[4]`` is clear, every adapter gate is
 closed with its bit clear, and all four ports report stopped, and these have
 held for seven cycles.
 
-A closed adapter cannot see its enables, so the top remembers each port enable
-and path enable of an adapter that is low at any time while the adapter's gate
-is closed. When the gate opens again, the top holds that enable low at the
+An adapter whose gate is closed cannot see its enables, so the top remembers
+each port enable and path enable of the adapter that is low at any time while
+the gate is closed. When the gate opens again, the top holds that enable low at the
 adapter for the adapter's first cycles, so the adapter flushes the port, or
 restarts the path, exactly as if the enable had fallen while it ran, and comes
 up afterwards if software has set the enable again. While such a port disable
