@@ -49,8 +49,8 @@ completion (Cpl)       Cpl, CplD, CplLk, CplDLk                      ID
 =====================  ============================================  ==============
 
 AtomicOp requests (FetchAdd, Swap, CAS) are non-posted and routed by address.
-A non-posted TLP is one beat long, except a CAS with a 4-DW header and more than
-4 DW of operands, which is two.
+A non-posted TLP is one beat long, except a CAS whose header and operands
+together exceed 8 DW, which is two.
 
 Header fields that the subsystem reads, in the DW layout above:
 
@@ -382,18 +382,22 @@ below. The hub applies the table as it stands in both revisions.
 
 Final revision exceptions (adapter transmit only):
 
-- A posted request with RO set may pass an older posted request. A posted
-  request with IDO set may pass an older posted request whose Requester ID
-  differs from its own.
 - A non-posted request with IDO set may pass an older posted request whose
   Requester ID differs from its own. RO does not let a non-posted request pass.
 - A completion with RO set may pass an older posted request. A completion with
   IDO set may pass an older posted request whose Requester ID differs from the
   completion's Completer ID.
 
-Posted TLPs can then leave the adapter out of order. Completions keep their order
-among themselves, so completions with the same transaction ID never pass each
-other.
+The PCIe rules also let a posted request with RO set, or with IDO set and
+another Requester ID, pass an older posted request. The adapter does not take
+that freedom, and posted TLPs leave it in arrival order in both revisions.
+
+A TLP passes only the posted TLPs that are older than it in the adapter's
+tracker. A posted TLP that is still in the hub's downstream queue holds every
+later non-posted request and completion of the port there, as the table
+requires. Non-posted requests and completions keep their order within their
+class, so a TLP that may pass waits behind an older one of its class that may
+not, and completions with the same transaction ID never pass each other.
 
 Choice among eligible classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -487,6 +491,14 @@ disabled (``cfg_port_enable[N]`` low) or stopped (``cfg_stop[N]`` high). If
 several ports match, the lowest-numbered one takes the TLP. A range whose base is
 above its limit is empty.
 
+A TLP is routed by the enables, stops, windows and bus ranges in force when the
+hub decodes its first beat, as the beat leaves the intake's two-entry buffer.
+While the intake is held, this can be many cycles after ``fab_dn`` took the
+beat, so a TLP taken while a port was stopped goes to that port if the port has
+been restarted by the decode. The enables and stops are applied again until the
+first beat is written, and a port disabled or stopped after the decode takes
+nothing of the TLP, which is then handled as one that matches no port.
+
 ===================================== ===================================================
 TLP                                   port N matches when
 ===================================== ===================================================
@@ -529,13 +541,14 @@ exceptions, both taken out of the port's posted queue in their turn without
 waiting for ``fab_up_accept``. A message (Msg or MsgD) with routing subfield 100
 (local) is discarded and counted as a discard (event 1). PME_TO_Ack (Msg without
 data, routing subfield 101, Message Code 0x1B) is gathered: the hub absorbs
-every PME_TO_Ack that a port sends and notes the port. Once every enabled port
-has sent one, and at least one port is enabled, the hub queues one PME_TO_Ack
-of its own for the fabric and starts a new gather. Sending it counts as event 3.
-An ack that arrives while the hub's own is waiting to be sent counts toward the
-next gather. A port disabled while a gather is pending drops out of it, so its
-removal can complete the gather. Other messages with routing subfield 101 are
-passed on.
+every PME_TO_Ack that a port sends and notes the port. A port counts as enabled
+here when its ``HUB_PORT_CTRL[0]`` is set, whatever its ``AD_CTRL``. Once every
+enabled port has sent one, and at least one port is enabled, the hub queues one
+PME_TO_Ack of its own for the fabric and starts a new gather. Sending it counts
+as event 3. An ack that arrives while the hub's own is waiting to be sent counts
+toward the next gather. A port disabled while a gather is pending drops out of
+it, so its removal can complete the gather. Other messages with routing
+subfield 101 are passed on.
 
 The hub's PME_TO_Ack has a 4-DW header: DW 0 is 0x35000000 (Fmt 001, Type 10101,
 TC 0, no attributes, Length 0), DW 1 holds HUB_COMPLETER_ID as Requester ID in
@@ -597,6 +610,16 @@ free, and a posted TLP while at least four are. The limit therefore holds while
 no more than 26 - ``TRACKER_DEPTH`` TLPs of the port's other classes (14 as
 built) wait in the adapter. Posted TLPs and completions that wait there for
 their own credits lower it for as long as they wait.
+
+The limit also holds only while no posted TLP of the port waits in the hub's
+posted queue. Nothing passes such a TLP in the hub, so every later request of
+the port waits behind it there and the tracker's share is not used. While one
+waits, the port holds 8 requests in the hub's non-posted queue, and the 9th
+stops ``fab_dn``: it waits in the hub's intake, and ``fab_dn_ready`` falls once
+two more beats have been taken behind it. This happens, for example, when the
+port's posted path has no credits and ``TRACKER_DEPTH`` - 2 posted TLPs have
+been sent to it, because ``TRACKER_DEPTH`` - 3 of them fill the tracker's
+posted share and the next waits in the hub.
 
 The same slot rule keeps the ordering rules at every depth from 8 to 20. A port
 whose requests and completions both get no credits holds up to
@@ -768,13 +791,21 @@ cost is at most ``limit - debited``. A receiver counts, per path, the credits of
 every TLP whose last packet arrived or that it discarded, one credit for every
 started four DWs that actually arrived, and frees them when the TLP has left
 upward or was discarded. Because every packet but a TLP's last carries 64 DW, a
-whole TLP counts exactly its cost. When a path has been unable to issue for
-1,024 cycles, its transmitter sends a debit report, and the receiver adds the
-difference between the reported debits and the credits it counted for that path
-to both counts, so that credits of packets lost on the link come back.
+whole TLP counts exactly its cost. A TLP that has failed but stays open, as it
+does after a packet with ``last`` clear and fewer than 64 DW, still counts the
+DWs of its later packets. A packet with ``first`` clear that finds no open TLP
+on its path, because a sequence error or a debit report has ended it, counts
+nothing, and the next debit report returns its credits. When a path has been
+unable to issue for 1,024 cycles, its transmitter sends a debit report, and the
+receiver adds the difference between the reported debits and the credits it
+counted for that path to both counts, so that credits of packets lost on the
+link come back.
 
 Reassembly space per path: P 112 lines, NP 32 lines, Cpl 112 lines. The far side
-must be given initial credits no larger than these.
+must be given initial credits no larger than these. Software must also set each
+``AD_CREDIT_*`` to at least the cost of the largest TLP of its path, 18 for P and
+Cpl and 4 for NP. A path with fewer initial credits never sends such a TLP and
+only repeats its debit report.
 
 Lost packets and grants
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -837,29 +868,37 @@ sends no other, and raises ``sts_stopped[N]``. The top then raises the adapter's
 It then drives every valid and ready output low and raises ``sts_idle``, the
 top closes the gate, and ``CLOCK_STATUS[N]`` falls. The top reads each status
 level only after it has let seven cycles (nine for an adapter, whose links
-pass the relay) pass for the request to reach the partition, and it waits for each level without a time limit. How long a stop
-takes depends on the far side finishing its packet and TLP, on ``tp_tx_ready``,
-and on ``up_ready``: reassembly can hold 256 lines of complete TLPs, and they
-leave only as fast as the hub's upstream buffer, and so ``fab_up_accept``,
-takes them. While the adapter is stopped its port matches nothing in the hub
+pass the relay) pass for the request to reach the partition, and it waits for
+each level without a time limit. How long a stop takes depends on the far side
+finishing its packet and TLP, on ``tp_tx_ready``, and on ``up_ready``:
+reassembly can hold 256 lines of complete TLPs, and they leave only as fast as
+the hub's upstream buffer, and so ``fab_up_accept``, takes them. While the adapter is stopped its port matches nothing in the hub
 except broadcasts, and TLPs already queued for it stay queued.
 
 Software restarts it by setting ``CLOCK_EN[N]``. The gate opens first, then the
 adapter's stop request falls, then the hub's, and ``CLOCK_STATUS[N]`` rises.
-Traffic resumes where it stopped.
+Traffic resumes where it stopped. A port or path of the adapter disabled while
+its gate was closed is flushed or restarted first (Disabling and flushing a
+port).
 
-The hub's gate closes when ``CLOCK_EN[4]`` is clear, every adapter's gate is
-closed with its ``CLOCK_EN`` bit clear, and every port reports stopped. With all
-four stop requests high the hub also stops its fabric interfaces at TLP
-boundaries:
+The hub's gate closes once ``CLOCK_EN[4]`` is clear, every adapter's gate is
+closed with its ``CLOCK_EN`` bit clear, and every port reports stopped, and
+these have held for seven cycles. With all four stop requests high the hub also
+stops its fabric interfaces at TLP boundaries:
 
 - ``fab_dn_ready`` falls once the TLP being taken has been taken whole, and stays
   low. TLPs already taken may stay in the hub's intake until the restart.
-- The merge starts no further TLP on ``fab_up`` and finishes every TLP whose
-  beats it has begun to read. It may still admit a TLP against
-  ``fab_up_accept``, and such a TLP starts only after the restart, so the fabric
-  must keep the room that it admitted reserved while the hub is stopped.
-- ``sts_stopped`` is all ones only after both interfaces have stopped.
+- The merge goes on passing upstream TLPs to ``fab_up`` as ``fab_up_accept``
+  admits them, so that adapters that are still draining can finish. Only once
+  no adapter is sending on ``up`` and the upstream queues are empty does it
+  start no further TLP. The hub's own TLPs (UR completions and PME_TO_Ack) then
+  wait until the restart.
+- While no adapter is sending on ``up``, a port's ``sts_stopped`` also waits for
+  the merge to have stopped at a TLP boundary with its upstream queues empty.
+  ``sts_stopped`` is therefore all ones, and the hub's gate may close, only once
+  every upstream TLP that reached the hub has gone out on ``fab_up`` and
+  ``fab_up`` is at a TLP boundary. How long that takes depends on
+  ``fab_up_accept``.
 
 Setting ``CLOCK_EN[4]`` opens the hub's gate. An adapter gate opens only while
 the hub's gate is open, so software opens the hub first.
@@ -893,7 +932,12 @@ The adapter flushes in this order:
    a word boundary, and the words not yet taken are dropped. A TLP that had
    already left the issue queue is treated as sent: a non-posted one gets no UR
    completion, and the requester's completion timeout ends it. Event 0 counts it
-   only if its last word was taken.
+   only if its last word was taken. Besides the requests already on the link, at
+   most two non-posted requests are left unanswered this way. The output stage
+   holds at most three words not yet taken, and the shortest request takes two
+   and a half words on the link, so the cut reaches at most two (for example a
+   3-DW read cut after two of its three words, and a CAS behind it that the
+   segmenter had begun).
 #. The non-posted requests in the issue queue, then those in the tracker, oldest
    first, are each answered with a UR completion on ``up`` (event 6 each). Posted
    TLPs and completions are dropped without an event.
@@ -912,6 +956,18 @@ The adapter ignores ``cfg_port_enable`` until ``sts_idle`` has risen, so a port
 enabled again too early comes up when its flush ends. A disabled port is brought
 back by the bring-up order below, and its far side with it, under the rule for
 enabling both ends again (Lost packets and grants).
+
+An adapter whose gate is closed cannot see its enables, so the top remembers a
+port enable or a path enable of the adapter that is low at any time while its
+gate is closed. When the gate opens again, the top holds that enable low at the
+adapter for the adapter's first cycles, so the adapter flushes the port, or
+restarts the path, exactly as if the enable had fallen while it ran. It then comes up by the
+bring-up order if software has set the enable again. Its non-posted requests are
+answered with UR completions (event 6) as for a running adapter.
+``AD_STATUS[0]`` reads 0 while such a port disable is pending and until the
+flush after the gate opens has ended, so software that polls ``AD_STATUS[0]``
+after disabling a stopped adapter waits until it has set ``CLOCK_EN[N]`` again
+and the flush has ended.
 
 Bring-up
 ~~~~~~~~
@@ -932,10 +988,14 @@ path is disabled, and starts once both are enabled. In the order above the port
 is enabled first, so both sides of the path start together. No TLP is issued
 while the port is disabled.
 
-Clearing a path enable while the port stays enabled resets that path alone in
-the same way. TLPs of its class in reassembly are dropped uncounted, TLPs
-waiting for it in the ordering tracker stay there until it is enabled again, and
-a TLP of its class already in the issue queue is still sent.
+Clearing a path enable while the port stays enabled stops that path alone. Its
+receive side returns to its enable state at once, and TLPs of its class in
+reassembly are dropped uncounted. TLPs waiting for it in the ordering tracker
+stay there until it is enabled again, and a TLP of its class already in the
+issue queue is still sent. The path's transmit credits, debited total and
+sequence number are kept while the enable is low and restart only where the
+adapter sees it rise again, so a TLP still sent from the issue queue takes the
+next sequence number of the old count.
 
 Resets
 ------
@@ -1084,8 +1144,10 @@ HUB_MEM_*, IO, BUS  ``cfg_mem_base``, ``cfg_mem_limit``, ``cfg_io_base``,
                     ``cfg_bus_subordinate`` of port N; bits [19:0] of the _LO
                     registers and [11:0] of the I/O registers are reserved
 AD_CTRL             ``cfg_port_enable`` and ``cfg_path_enable`` of adapter N
-AD_STATUS           [0] ``sts_idle``, [1] gate open, [2] set by an accepted
-                    write of AD_DLLP_TX, cleared by ``sts_dllp_tx_done``
+AD_STATUS           [0] ``sts_idle``, but 0 while a port disable made with the
+                    gate closed is pending (Disabling and flushing a port),
+                    [1] gate open, [2] set by an accepted write of AD_DLLP_TX,
+                    cleared by ``sts_dllp_tx_done``
 AD_CREDIT_*         ``cfg_init_credit`` of adapter N, which a path reads at its
                     enable, at the end of a flush and at each grant it receives
 AD_COMPLETER_ID     ``cfg_completer_id`` of adapter N

@@ -146,12 +146,12 @@ The tracker holds one queue of descriptors per class, ``TRACKER_DEPTH`` entries
 each (planned 16, accepted 8 to 20, 12 as built), in flops. In the base revision
 a descriptor holds the TLP's size in DWs and its slot, and each NP and Cpl
 descriptor also holds a mask of the older posted entries that it must wait for.
-The final revision adds the RO and IDO bits and the Requester ID (the Completer
-ID for a completion). The mask is set at entry from the posted entries then in
-the tracker. Each bit clears one cycle after that posted TLP issues, which keeps
-the mask fan-out out of the pick, and an entry written in that cycle leaves the
-bit out. A count per class tracks how many of its entries are complete in their
-slots, and only a complete head is a candidate.
+The final revision adds the Requester ID of each P entry (Final revision). The
+mask is set at entry from the posted entries then in the tracker. Each bit
+clears one cycle after that posted TLP issues, which keeps the mask fan-out out
+of the pick, and an entry written in that cycle leaves the bit out. A count per
+class tracks how many of its entries are complete in their slots, and only a
+complete head is a candidate.
 
 Base revision rules:
 
@@ -196,8 +196,8 @@ the pick.
 The two-entry issue queue lets the next pick be made while the segmenter sends
 the current TLP, so TLPs of different classes follow each other without a
 bubble. The credit loop must close at placed timing with at least 20% of the
-period to spare (178 ps at SS), because the final revision adds the
-relaxed-ordering and ID-based-ordering terms to it.
+period to spare (178 ps at SS). The final revision applies its pass rules when a
+descriptor enters the tracker, so the loop is the same in both revisions.
 
 Segmenter
 ~~~~~~~~~
@@ -268,6 +268,13 @@ traffic both ways:
 #. The egress banks need 70 of 144 accesses per 36 cycles (Bank schedule), the
    hub needs 9 beats per TLP on ``dn`` and ``up`` (Hub), and the issue unit picks
    the next TLP while the current one is sent.
+
+The target covers only 256-byte posted writes. Short TLPs go at the rate at
+which intake admits them. Streamed from ``fab_dn``, one adapter sends short
+TLPs of alternating classes (about four words each on ``tp_tx``) at one per 6.0
+to 6.4 cycles, while TLPs that already wait in its tracker leave back to back.
+These are the design's rates under that load, and no testbench run measures
+them.
 
 Grant-to-first-word latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,8 +546,9 @@ request a cycle, so no order is kept between an unmatched request and a flushed
 one. When the source is full, intake holds the next unmatched non-posted
 request, which stops ``fab_dn``. The PME_TO_Ack gathering keeps one bit per
 port, set when that port's PME_TO_Ack is read out of its queue, and when the set
-covers every enabled port the source sends one PME_TO_Ack of its own, ahead of
-its UR completions. Acks read while that one waits count toward the next gather.
+covers every port that the hub's ``cfg_port_enable`` enables, the source sends
+one PME_TO_Ack of its own, ahead of its UR completions. Acks read while that one
+waits count toward the next gather.
 
 Fabric load
 ~~~~~~~~~~~
@@ -551,15 +559,34 @@ a beat every cycle and the merge must send one every cycle. Intake, decode and
 buffer writes run at one beat per cycle with no bubble at TLP boundaries, so the
 downstream direction meets the load.
 
-The upstream direction, as built, falls short of it. With a beat from each
-adapter about every four cycles, a merge read meets a write of its port in about
-one cycle in four, so four loaded ports take about 36 + 9 = 45 cycles for four
-TLPs. The adapters' reassembly then fills and their grants slow, so the far sides
-settle at about 45 cycles per posted write toward the fabric, while each
-adapter's own transmit rate, which the throughput target measures, is unaffected.
-With up to three ports loaded the merge keeps up. A staging buffer of five beats
-per port in front of the upstream SRAMs, with the merge's reads first, would meet
-the full load at about 5,200 more flops.
+The upstream direction, as built, falls short of it once more than two ports
+are loaded. A merge read waits in every cycle in which its port's adapter
+writes, about one cycle in four under this load. The adapters' reassembly then
+fills and their grants slow, so the far sides settle at the rate that the merge
+gives. With all four adapters transmitting 256-byte posted writes at full rate,
+the far sides of the loaded ports sending the same on ``tp_rx``, and the fabric
+always ready and accepting, ``fab_up`` carries from each loaded port:
+
+============== ==================================================
+ports loaded   cycles per posted write from each port on fab_up
+============== ==================================================
+1 or 2         35.8 to 36.0
+3              37.2 over 140 writes, 36.95 over 400
+4              42.4
+============== ==================================================
+
+These are the design's rates under that load. The workload run (seed 1, commit
+e030df6) loads all four ports with 48 writes each, and its trace (``+trace``)
+shows 42.5 to 42.7 cycles between each port's writes on ``fab_up`` from its 7th
+write to its 44th. No run measures the other rows. Each adapter's own transmit
+rate, which the throughput target measures, is unaffected. A staging buffer of
+five beats per port in front of the upstream SRAMs, with the merge's reads
+first, would meet the full load at about 5,200 more flops.
+
+Under the same conditions, 4-DW posted writes from the far sides reach
+``fab_up`` at one per 8.5 cycles from one port, and at one per 8 cycles in all
+from four ports. These too are the design's rates under that load, and no
+testbench run measures them.
 
 Stop and flush
 ~~~~~~~~~~~~~~
@@ -571,13 +598,18 @@ Its queued TLPs stay.
 When all four stop requests are high the hub stops its fabric interfaces before
 its gate closes. Intake lowers ``fab_dn_ready`` once the TLP being taken has
 been taken whole and keeps it low, and then reports itself stopped, with any
-TLPs it holds left in place. Only then does the merge stop: it starts no
-further TLP and finishes every TLP whose beats it has begun to read. The
+TLPs it holds left in place. The merge goes on passing upstream TLPs to
+``fab_up`` as ``fab_up_accept`` admits them, so that adapters that are still
+draining can finish. Only once intake has stopped, no adapter is sending on
+``up`` and the upstream queues are empty does the merge stop: it starts no
+further TLP and finishes every TLP whose beats it has begun to read, and the
+hub's own TLPs (UR completions and PME_TO_Ack) wait until the restart. The
 upstream side stops after the downstream side because a TLP still arriving may
-wait for the UR source, which drains upstream. A port whose stop has not yet
-been reported waits for both before it raises ``sts_stopped``. The merge may
-still pick a TLP against ``fab_up_accept`` while stopped, and that TLP starts
-after the restart.
+wait for the UR source, which drains upstream. While no adapter is sending on
+``up``, a port's ``sts_stopped`` also waits for the merge to have stopped at a
+TLP boundary with its upstream queues empty. All four ports therefore report
+stopped only once every upstream TLP that reached the hub has gone out on
+``fab_up`` and ``fab_up`` is at a TLP boundary.
 
 A broadcast that waits for room in the posted queue of a port already stopped
 holds intake, and if the fabric is in the middle of a TLP then, intake never
@@ -688,8 +720,18 @@ times cover the request's way into the partition and the status's way back
 (the adapter's links pass a relay register each way), so a level from before
 the request is never taken. On a set bit it opens the gate
 (only while the hub's gate is open), then releases the adapter, then the hub's
-port. The hub's gate closes when ``CLOCK_EN[4]`` is clear, every adapter gate is
-closed with its bit clear, and all four ports report stopped.
+port. The hub's gate closes once ``CLOCK_EN[4]`` is clear, every adapter gate is
+closed with its bit clear, and all four ports report stopped, and these have
+held for seven cycles.
+
+An adapter whose gate is closed cannot see its enables, so the top remembers
+each port enable and path enable of the adapter that is low at any time while
+the gate is closed. When the gate opens again, the top holds that enable low at the
+adapter for the adapter's first cycles, so the adapter flushes the port, or
+restarts the path, exactly as if the enable had fallen while it ran, and comes
+up afterwards if software has set the enable again. While such a port disable
+is pending, and until the adapter's flush has begun, AD_STATUS[0] reads 0
+instead of ``sts_idle``.
 
 Clocking and resets
 -------------------
@@ -1247,40 +1289,80 @@ Final revision
 --------------
 
 The final RTL drop adds the relaxed-ordering and ID-based-ordering pass rules
-of the PCIe specification to the tracker and the eligibility logic. As they apply
-here:
+of the PCIe specification to the tracker. The adapter uses them only to let a
+non-posted request or a completion pass older posted TLPs:
 
 ====== ========================================================================
-later  may pass an older posted request when
+later  may pass an older posted request in the adapter when
 ====== ========================================================================
-P      it has RO set; or it has IDO set and the two Requester IDs differ
+P      never, as in the base revision
 NP     it has IDO set and the two Requester IDs differ (RO gives nothing)
 Cpl    it has RO set; or it has IDO set and its Completer ID differs from the
        posted request's Requester ID
 ====== ========================================================================
 
-The descriptors gain the TLP's RO and IDO bits and its Requester ID (the
-Completer ID for a completion), which the base RTL does not keep. For NP and Cpl
-the rules enter only at a descriptor's entry: its mask holds the older posted
-entries that it may not pass, rather than all of them. Posted TLPs
-may pass each other as well, so in the final revision every P entry also carries
-a mask of older P entries, set by the same rules, and the P candidate becomes the
-oldest P entry with an empty mask. The base RTL keeps its P entries in a FIFO
-with no mask, so the drop also turns the P queue into an array with a free list
-and removal from the middle. Each entry's "mask empty" bit is kept in a flop, so
-the candidate stage gains an age-ordered choice over the P entries and the pick
-stage gains nothing. NP and Cpl keep their order within their class, so
-completions with the same transaction ID never pass each other. The hub is
-unchanged.
+The rules apply when a descriptor enters the tracker. Intake passes the entering
+TLP's RO and IDO bits and DW 1 [31:16] (the Requester ID of a request, the
+Completer ID of a completion) to the tracker with the descriptor, and the
+tracker keeps that ID for each P entry. An NP or Cpl entry's mask then holds
+only the older posted entries that it may not pass, and its head is released
+when the mask is empty, as in the base revision. The candidate stage, the pick
+and the credit update are those of the base revision, with the same register
+names. The added logic is twelve 16-bit ID registers and, at entry, twelve ID
+comparisons into the mask bits, all fed from intake's input register.
 
-The drop comes as a patch in ``eco/``, applied by make to a copy of the RTL. The
-adapter is then implemented again from the base revision's floorplan (outline,
-pins, SRAM places and power grid unchanged), about 8% larger, and the top reuses
-its base floorplan and partition places. Each level's sign-off configuration
-takes the revision as a variable (``rev = base`` or ``final``), so both revisions
-meet the same limits. A script compares the final revision's outline, pins,
+The PCIe rules also let a posted request with RO, or with IDO and another
+Requester ID, pass an older posted request. The adapter keeps posted TLPs in
+order instead, for these reasons:
+
+- All posted TLPs go on one path against one credit counter, and intake
+  completes them in arrival order. The oldest P entry is therefore the first
+  that could issue, unless its cost does not fit the available credits.
+- Letting a smaller write pass there would need a credit check per entry and an
+  age-ordered choice among twelve entries in the candidate stage, and a steady
+  stream of small writes could then hold a full-size write back without limit.
+- A mask of older P entries alone, with the oldest released P entry as the
+  candidate, would change nothing, because the oldest P entry always has an
+  empty mask.
+
+The P queue therefore stays a FIFO, and the posted-write throughput and the
+latency from a grant are those of the base revision. NP and Cpl keep their order
+within their class, so a TLP that may pass still waits behind an older one of
+its class that may not, and completions with the same transaction ID never pass
+each other. The hub is unchanged and applies the base rules, so a TLP passes
+only posted TLPs that have already reached the adapter's tracker.
+
+The drop comes as a patch in ``eco/``, which ``make final-rtl`` applies to a
+copy of the RTL, testbench, design descriptions and models in ``build/final``.
+The adapter is then implemented again from the base revision's floorplan
+(outline, pins, SRAM places and power grid unchanged), and the top reuses its
+base floorplan and partition places. Each level's sign-off configuration takes
+the revision as a variable (``rev = base`` or ``final``), so both revisions meet
+the same limits. A script compares the final revision's outline, pins,
 partition places and SRAM places with the base. Before the base outline is
 frozen, a trial of the final RTL is placed in it and must meet placed timing.
+
+In the final revision the design descriptions add ``+rev=final`` to every
+testbench run, and the testbench then checks arrival order against the final
+rules. Its ``ordering`` run ends with one pass of each of two further runs,
+which reach the sign-off bench this way because it takes at most twelve runs:
+
+============== ==================================================================
+run            covers
+============== ==================================================================
+relaxed        posted writes held for credits on ports 0 and 3; a completion
+               with RO must pass them, and a read with RO, a completion without
+               RO and a posted write with RO must wait
+id_based       posted writes of two requesters held for credits on ports 1 and
+               2; a read and a completion with IDO and a third ID must pass
+               them, and a read with IDO of a held write's requester, a
+               completion with IDO of a held write's requester as its
+               completer, and a posted write with IDO must wait
+============== ==================================================================
+
+The final revision's issue model keeps posted entries in order and checks that
+no posted pick passes an older posted TLP, and its reference model lets no
+posted TLP pass another (Protocol and reference models).
 
 Verification
 ------------
