@@ -165,6 +165,11 @@ clk      1.125 GHz (888.8 ps)       all traffic, register file and status
 pclk     100 MHz                    APB only, asynchronous to clk
 ======== ========================== ===============================================
 
+``pclk`` may stop between APB accesses, after the edge that samples PREADY
+high, and must run again from the setup phase of the next access. ``apb_irq`` is
+registered on ``pclk``, so it follows the interrupt status only while ``pclk``
+runs.
+
 In shift mode both clocks run at 10 ns. The chip must give ``clk`` a setup
 uncertainty of no more than 27 ps and a hold uncertainty of no more than 8 ps at
 the macro pin.
@@ -214,11 +219,11 @@ checked with zero minimum delay on every port.
 
 ``tpN_tx_ready`` and ``fab_up_ready`` act on the output registers in the cycle
 they arrive, and the transport layer and fabric see standard valid/ready
-handshakes with two exceptions. When software disables a port, ``tpN_tx_valid``
+handshakes with one exception. When software disables a port, ``tpN_tx_valid``
 may fall before its word is taken, because the packet in progress is abandoned.
-While the hub is stopped, a TLP that it admitted against ``fab_up_accept`` waits
-for the restart, so the fabric keeps that room. ``tpN_rx_ready`` and
-``fab_dn_ready`` come from flops.
+When software stops every port, the hub's stop completes only once every
+upstream TLP that has reached the hub has gone out on ``fab_up``, so it waits
+for ``fab_up_accept``. ``tpN_rx_ready`` and ``fab_dn_ready`` come from flops.
 
 Physical data
 -------------
@@ -294,16 +299,17 @@ After both resets have ended:
 #. Write HUB_COMPLETER_ID, and each port's windows and bus range (HUB_MEM_*,
    HUB_IO_*, HUB_BUS).
 #. Write each adapter's AD_COMPLETER_ID and initial credits (AD_CREDIT_P,
-   AD_CREDIT_NP, AD_CREDIT_CPL), no larger than the far side's reassembly space
-   (112, 32 and 112 lines for another such adapter).
+   AD_CREDIT_NP, AD_CREDIT_CPL), at least 18, 4 and 18 and no larger than the
+   far side's reassembly space (112, 32 and 112 lines for another such adapter).
 #. Set AD_CTRL[0] (port enable) and then AD_CTRL[3:1] (path enables) of each
    adapter in use, and bring up the far side of each link the same way.
 #. Set HUB_PORT_CTRL[0] of each port in use. Traffic now flows.
 #. Enable the interrupts wanted in IRQ_ENABLE.
 
 The fabric must keep at most 17 non-posted requests outstanding to each port
-(``TRACKER_DEPTH`` + 5 at the built depth of 12),
-and must end by its completion timeout any request that was on a link when its
+(``TRACKER_DEPTH`` + 5 at the built depth of 12), and fewer under the conditions
+that the interface specification gives (Outstanding non-posted requests), and
+must end by its completion timeout any request that was on a link when its
 port was disabled or the macro was reset, because such a request gets no
 completion. Unused adapters can be stopped by clearing their CLOCK_EN bits.
 Disabling, flushing, stopping and restarting a port, the rule for enabling both
