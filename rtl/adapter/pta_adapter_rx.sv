@@ -32,6 +32,7 @@ module pta_adapter_rx (
   // the configuration inputs come from the partition's own registers
   logic [2:0]  up_room_q;
   logic        port_active_q;
+  logic        port_active;
   logic        idle_q;
   logic [2:0]  path_active;
 
@@ -53,6 +54,10 @@ module pta_adapter_rx (
   end
 
   assign path_active = {3{port_active_q}} & cfg_path_enable;
+
+  // the path enables fall with the port enable, a cycle ahead of the flag, so
+  // the parser stops with them
+  assign port_active = port_active_q & cfg_port_enable;
 
   // intake
   logic        word_valid;
@@ -102,7 +107,7 @@ module pta_adapter_rx (
   pta_rx_parser u_parser (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .port_active           (port_active_q),
+    .port_active           (port_active),
     .path_active           (path_active),
     .stop                  (cfg_stop),
     .word_valid            (word_valid),

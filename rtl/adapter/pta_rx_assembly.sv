@@ -72,7 +72,7 @@ module pta_rx_assembly
     endcase
   endfunction
 
-  logic [2:0]   active;
+  logic [3:0]   active;
   logic [31:0]  crc_q [3];
   logic [7:0]   fill_line_q [3];
   logic [7:0]   commit_line_q [3];
@@ -99,7 +99,8 @@ module pta_rx_assembly
   logic [1:0]   release_class_q;
   logic [4:0]   release_lines_q;
 
-  assign active = path_active;
+  // a two-bit path index never reads past the end
+  assign active = {1'b0, path_active};
   assign path = frame_path;
 
   // link CRC, the running value shifted over one or two dwords plus the data
@@ -146,8 +147,9 @@ module pta_rx_assembly
 
   assign write_enable = frame_valid & frame_write & ~no_room & active[path];
 
+  // a TLP closed as its path is disabled is dropped uncounted, as one that passed is
   assign passed = close_valid & close_check & lcrc_match & ~no_room;
-  assign failed = close_valid & close_check & ~passed;
+  assign failed = close_valid & close_check & ~passed & active[close_path];
 
   // a TLP that passed starts at its path's commit line
   assign pass_valid = passed & active[close_path];

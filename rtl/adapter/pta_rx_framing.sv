@@ -59,7 +59,7 @@ module pta_rx_framing
   localparam logic [1:0] DW_LCRC = 2'd2;
 
   // per path reception state
-  logic [2:0]  active;
+  logic [3:0]  active;
   logic [15:0] expected_seq_q [3];
   logic [2:0]  in_tlp_q;
   logic [2:0]  drop_q;
@@ -131,11 +131,13 @@ module pta_rx_framing
     end
   endfunction
 
-  assign active = path_active;
+  assign active = {1'b0, path_active};
 
   always_comb begin
     logic [7:0] index;
     logic [8:0] total;
+    logic       begin_active;
+    logic       debit_active;
 
     for (int c = 0; c < 3; c++) begin
       expected_seq[c] = expected_seq_q[c];
@@ -174,6 +176,14 @@ module pta_rx_framing
     index = 8'd0;
     total = 9'd0;
 
+    // a path is reset in the cycle its enable falls, so a record for it is
+    // dropped then: its close would meet the reset state downstream
+    if (!active[current_path]) begin
+      current_valid = 1'b0;
+    end
+    begin_active = record_begin && active[record_path];
+    debit_active = record_debit && active[record_debit_class];
+
     if (record_valid) begin
       // the marker of a new packet cut the current one short
       if (record_abandon_before && current_valid) begin
@@ -187,7 +197,7 @@ module pta_rx_framing
       end
 
       // packet header
-      if (record_begin) begin
+      if (begin_active) begin
         path = record_path;
         seq_error = (record_seq != expected_seq[path]);
         expected_seq[path] = record_seq + 16'd1;
@@ -237,7 +247,7 @@ module pta_rx_framing
               || (kind1 == DW_DATA && index[1:0] == 2'd2)
               || ((kind0 == DW_LCRC || kind1 == DW_LCRC) && tlp_size[path][1:0] != 2'd0);
         frame = 1'b1;
-      end else if (record_begin) begin
+      end else if (begin_active) begin
         frame = 1'b1;
       end
 
@@ -275,7 +285,7 @@ module pta_rx_framing
 
       // a debit report is sent only between TLPs of its path, so an open TLP
       // there has lost its later packets
-      if (record_debit && in_tlp[record_debit_class]) begin
+      if (debit_active && in_tlp[record_debit_class]) begin
         close = 1'b1;
         close_to = record_debit_class;
         close_amount = received[record_debit_class];
