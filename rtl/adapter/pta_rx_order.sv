@@ -205,8 +205,9 @@ module pta_rx_order
     end
   end
 
-  // Release is registered. It can be a cycle late only after a head moves or
-  // is selected, and the sender chooses nothing in the cycle after either. A
+  // Release is registered. A class's release can be a cycle late only after a
+  // choice or a move of its own head, and the sender chooses nothing in the
+  // cycle after a choice and not that class in the cycle after its head moves. A
   // pass holds its class back for a cycle, since it may write the head's mark.
   logic released_np_q;
   logic released_cpl_q;

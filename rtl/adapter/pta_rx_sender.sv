@@ -344,9 +344,10 @@ module pta_rx_sender
   // the request's fields stay at the flush control until the completion is built
   assign flush_ur_ready = select_ur;
 
-  // the order unit's release is a cycle old, so no head moves just before a choice
+  // the order unit's release is a cycle old, so no choice follows a choice or a
+  // move of the chosen class's head (an abandon may move another class's head)
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    select_tlp |-> !$past(select_tlp || advance_q));
+    select_tlp |-> !$past(select_tlp) && !($past(advance_q) && $past(current_class_q) == source));
 
   assign idle = ~current_valid_q & ~return_valid_q & ~up_valid_q & ~first_pending_q & ~held_q;
 
