@@ -1434,7 +1434,8 @@ pta_tx_segmenter         every word that leaves is full, padding included
 pta_tx_output            the output ring never overflows
 pta_rx_order             no NP or Cpl TLP leaves ahead of the posted TLPs it waits
                          for, no posted TLP chosen when none waits
-pta_rx_sender            no choice in the cycle after a choice or a head move
+pta_rx_sender            no choice in the cycle after a choice, nor of a class
+                         whose head moved in the cycle before
 pta_hub_up_port          ``up_ready`` admits only with room for a whole TLP of the
                          class beyond those accounted for
 pta_top_event_counter    the byte carry flags follow the count
