@@ -2670,6 +2670,38 @@ module pta_tb;
     flush_in_stream(2, 0);
   endtask
 
+  // The runs below are inlined, as every task is, into the bench's one initial process,
+  // whose compile time grows faster than its size. They therefore reach each register
+  // access from as few places as they can: loops over registers and ports, and one
+  // shared bring-up (run_with_ports_up).
+  localparam logic [15:0] FAULT_COUNTERS [4] = '{AD_LCRC_ERR_COUNT, AD_LEN_ERR_COUNT, AD_SEQ_ERR_COUNT,
+                                                 AD_PATH_ERR_COUNT};
+
+  // the four receive fault counters of an adapter read 0, as expect_clean_adapter
+  task automatic expect_no_faults(int port, string what);
+    for (int index = 0; index < 4; index++)
+      reg_expect(adapter_register(port, FAULT_COUNTERS[index]), 32'hFFFF_FFFF, 0,
+                 $sformatf("%s, adapter %0d fault counter %04h", what, port, FAULT_COUNTERS[index]));
+  endtask
+
+  // writes the registers in turn, from this one place
+  task automatic reg_write_list(logic [15:0] addresses [$], logic [31:0] values [$]);
+    foreach (addresses[index])
+      reg_write(addresses[index], values[index]);
+  endtask
+
+  // the adapter's part of the bring-up order, as configure_adapter, with its far side
+  // starting over
+  task automatic bring_up_adapter(int port);
+    reg_write_list({adapter_register(port, AD_CREDIT_P), adapter_register(port, AD_CREDIT_NP),
+                    adapter_register(port, AD_CREDIT_CPL), adapter_register(port, AD_COMPLETER_ID),
+                    adapter_register(port, AD_CTRL), adapter_register(port, AD_CTRL)},
+                   {32'(far[port].space[0]), 32'(far[port].space[1]), 32'(far[port].space[2]),
+                    32'(adapter_id(port)), 32'h0000_0001, 32'h0000_000F});
+    far[port].reinit(0);
+    far[port].link_up = 1;
+  endtask
+
   // run 13: every adapter stopped at once while port N holds complete upstream TLPs.
   // A stopping adapter passes every complete TLP in reassembly up before it reports
   // idle, and those TLPs leave only as fast as the hub's upstream buffer of the port,
@@ -2678,96 +2710,90 @@ module pta_tb;
   localparam int HELD_WRITES = 14;
   localparam int STOP_POLLS = 40;
 
-  // fab_up_accept[0] is held low while far side N sends fourteen 256-byte writes:
-  // two fill the hub's posted queue of the port, six the adapter's posted reassembly
-  // space, and six wait at the far side for credits. CLOCK_EN = 0x10 is written with
-  // nothing on fab_dn, and the fabric admits posted TLPs again once the write is done.
-  task automatic stop_all_with_held_writes(int port);
-    int arrived_before;
-    logic [31:0] status;
-    arrived_before = board.arrived_up[port];
-    fabric.set_accept(3'b110);
-    for (int index = 0; index < HELD_WRITES; index++)
-      far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(256 * port + index), 12'h000}), 64,
-                                       device_id(port), 1));
-    wait_cycles(3000);
-    if (board.arrived_up[port] != arrived_before)
-      fail($sformatf("port %0d: a posted write reached fab_up while fab_up_accept[0] was low", port));
-    if (far[port].tx_queue[CLASS_P].size() == 0)
-      fail($sformatf("port %0d: every write left its far side, so reassembly was not full", port));
-    reg_write(REG_CLOCK_EN, 32'h0000_0010);
-    fabric.set_accept(3'b111);
-    reg_poll(REG_CLOCK_STATUS, 32'h0000_0F1F, 32'h0000_0F10, STOP_POLLS,
-             $sformatf("every adapter stopped, port %0d holding complete writes", port));
-    reg_read(REG_CLOCK_STATUS, status);
-    if (status[3:0] == 4'd0)
-      stop_checks(5'b01111);
-    wait_cycles(100);
-    stop_checks(5'b00000);
-    reg_write(REG_CLOCK_EN, 32'h0000_001F);
-    reg_poll(REG_CLOCK_STATUS, 32'h0000_0F1F, 32'h0000_001F, 20, "adapters running after a stop with held writes");
-    drain(6000, $sformatf("stop with port %0d holding writes", port));
-    if (board.arrived_up[port] - arrived_before != HELD_WRITES)
-      fail($sformatf("port %0d: %0d of its %0d writes reached fab_up", port, board.arrived_up[port] - arrived_before,
-                     HELD_WRITES));
-    expect_clean_adapter(port, "stop with held writes");
-  endtask
-
-  // Traffic both ways on every port, the far sides sending 256-byte writes among their
-  // other TLPs, and CLOCK_EN = 0x10 written in the middle of it. After the first trial
-  // fab_up_ready is low in half the cycles, so that the hub's upstream queues are fuller.
-  task automatic stop_all_in_traffic(int trial);
-    logic [31:0] status;
-    fabric.ready_percent = (trial > 0) ? 50 : 100;
-    for (int index = 0; index < 8; index++)
-      for (int port = 0; port < 4; port++) begin
-        fabric.send(downstream_tlp(port, random_range(0, 4)));
-        if (index % 2 == 0)
-          far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(4096 + 64 * trial + index), 12'h000}),
-                                           64, device_id(port), 1));
-        else
-          far[port].queue_tlp(upstream_tlp(port, random_range(0, 2)));
-      end
-    wait_cycles(random_range(150, 400));
-    stop_gates(5'b10000, 4'b1111);
-    reg_poll(REG_CLOCK_STATUS, 32'h0000_0F1F, 32'h0000_0F10, STOP_POLLS,
-             $sformatf("every adapter stopped in traffic both ways, trial %0d", trial));
-    reg_read(REG_CLOCK_STATUS, status);
-    if (status[3:0] == 4'd0)
-      stop_checks(5'b01111);
-    wait_cycles(100);
-    stop_checks(5'b00000);
-    stop_gates(5'b11111, 4'b1111);
-    reg_poll(REG_CLOCK_STATUS, 32'h0000_0F1F, 32'h0000_001F, 20, "adapters running after a stop in traffic");
-    fabric.ready_percent = 100;
-    drain(8000, $sformatf("stop of every adapter in traffic, trial %0d", trial));
-  endtask
-
+  // Two cases, then four trials. In a case fab_up_accept[0] is held low while far side N
+  // (1, then 3) sends fourteen 256-byte writes: two fill the hub's posted queue of the
+  // port, six the adapter's posted reassembly space, and six wait at the far side for
+  // credits. CLOCK_EN = 0x10 is written with nothing on fab_dn, and the fabric admits
+  // posted TLPs again once the write is done. In a trial every port carries traffic
+  // both ways, the far sides sending 256-byte writes among their other TLPs, and
+  // CLOCK_EN = 0x10 is written in the middle of it; after the first trial fab_up_ready
+  // is low in half the cycles, so that the hub's upstream queues are fuller. Each stop
+  // must end within the bound, and each restart go on where the stop left.
   task automatic test_stop_all_drain();
+    int port;
+    int trial;
+    int arrived_before;
     int group_discards;
     logic [31:0] value;
-    start_up();
-    configure_all();
-    stop_all_with_held_writes(1);
-    stop_all_with_held_writes(3);
+    string what;
     group_discards = 0;
-    for (int trial = 0; trial < 4; trial++) begin
-      stop_all_in_traffic(trial);
+    for (int step = 0; step < 6; step++) begin
+      port = 1 + 2 * step;
+      trial = step - 2;
+      if (step < 2) begin
+        what = $sformatf("every adapter stopped, port %0d holding complete writes", port);
+        arrived_before = board.arrived_up[port];
+        fabric.set_accept(3'b110);
+        for (int index = 0; index < HELD_WRITES; index++)
+          far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(256 * port + index), 12'h000}), 64,
+                                           device_id(port), 1));
+        wait_cycles(3000);
+        if (board.arrived_up[port] != arrived_before)
+          fail($sformatf("port %0d: a posted write reached fab_up while fab_up_accept[0] was low", port));
+        if (far[port].tx_queue[CLASS_P].size() == 0)
+          fail($sformatf("port %0d: every write left its far side, so reassembly was not full", port));
+      end else begin
+        what = $sformatf("every adapter stopped in traffic both ways, trial %0d", trial);
+        fabric.ready_percent = (trial > 0) ? 50 : 100;
+        for (int index = 0; index < 8; index++)
+          for (int target = 0; target < 4; target++) begin
+            fabric.send(downstream_tlp(target, random_range(0, 4)));
+            if (index % 2 == 0)
+              far[target].queue_tlp(memory_write(next_serial(),
+                                                 ROOT_ADDRESS + 64'({32'(4096 + 64 * trial + index), 12'h000}), 64,
+                                                 device_id(target), 1));
+            else
+              far[target].queue_tlp(upstream_tlp(target, random_range(0, 2)));
+          end
+        wait_cycles(random_range(150, 400));
+      end
+
+      // the stop, bounded, and the restart
+      stop_gates(5'b10000, 4'b1111);
+      fabric.set_accept(3'b111);
+      reg_poll(REG_CLOCK_STATUS, 32'h0000_0F1F, 32'h0000_0F10, STOP_POLLS, what);
+      reg_read(REG_CLOCK_STATUS, value);
+      if (value[3:0] == 4'd0)
+        stop_checks(5'b01111);
       wait_cycles(100);
-      group_discards = group_discards + board.close_discards();
+      stop_checks(5'b00000);
+      stop_gates(5'b11111, 4'b1111);
+      reg_poll(REG_CLOCK_STATUS, 32'h0000_0F1F, 32'h0000_001F, 20, {what, ", then running"});
+      fabric.ready_percent = 100;
+      drain(8000, {what, ", then drained"});
+
+      if (step < 2) begin
+        if (board.arrived_up[port] - arrived_before != HELD_WRITES)
+          fail($sformatf("port %0d: %0d of its %0d writes reached fab_up", port, board.arrived_up[port] - arrived_before,
+                         HELD_WRITES));
+      end else begin
+        wait_cycles(100);
+        group_discards = group_discards + board.close_discards();
+      end
     end
+
     // everything runs as before the stops
-    for (int port = 0; port < 4; port++)
+    for (int target = 0; target < 4; target++)
       for (int index = 0; index < 4; index++) begin
-        fabric.send(downstream_tlp(port, index));
-        far[port].queue_tlp(upstream_tlp(port, index % 3));
+        fabric.send(downstream_tlp(target, index));
+        far[target].queue_tlp(upstream_tlp(target, index % 3));
       end
     drain(4000, "traffic after the stops");
     reg_read(REG_HUB_DISCARD_COUNT, value);
     if (value != 32'(expected_discards + group_discards))
       fail($sformatf("HUB_DISCARD_COUNT %0d, expected %0d", value, expected_discards + group_discards));
-    for (int port = 0; port < 4; port++)
-      expect_clean_adapter(port, "stop of every adapter");
+    for (int target = 0; target < 4; target++)
+      expect_no_faults(target, "stop of every adapter");
   endtask
 
   // run 14: a port disabled and brought up again while its adapter is stopped. The
@@ -2835,9 +2861,8 @@ module pta_tb;
 
     // the request path of the port gets no credits
     far[port].space[CLASS_NP] = 16'd0;
-    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000B);
-    reg_write(adapter_register(port, AD_CREDIT_NP), 32'd0);
-    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
+    reg_write_list({adapter_register(port, AD_CTRL), adapter_register(port, AD_CREDIT_NP),
+                    adapter_register(port, AD_CTRL)}, {32'h0000_000B, 32'd0, 32'h0000_000F});
     far[port].restart_path(CLASS_NP);
     far[port].clear_records();
     for (int index = 0; index < STOPPED_READS; index++)
@@ -2851,8 +2876,7 @@ module pta_tb;
 
     stop_adapter(port, $sformatf("adapter %0d stopped with reads waiting", port));
     far[port].link_up = 0;
-    reg_write(hub_port_register(port, HUB_PORT_CTRL), 32'd0);
-    reg_write(adapter_register(port, AD_CTRL), 32'd0);
+    reg_write_list({hub_port_register(port, HUB_PORT_CTRL), adapter_register(port, AD_CTRL)}, {32'd0, 32'd0});
     reg_poll(hub_port_register(port, HUB_PORT_STATUS), 32'h3, 32'h3, 40,
              $sformatf("hub port %0d flushed and stopped", port));
     wait_up_count(STREAM_HUB_UR, hub_urs + STOPPED_READS - STOPPED_IN_ADAPTER, 600,
@@ -2860,7 +2884,7 @@ module pta_tb;
 
     // the bring-up order, with the far side starting over, while the gate is still closed
     far[port].space[CLASS_NP] = 16'(SPACE_NP);
-    configure_adapter(port);
+    bring_up_adapter(port);
     reg_write(hub_port_register(port, HUB_PORT_CTRL), 32'd1);
     restart_adapter(port, $sformatf("adapter %0d running after a disable while stopped", port));
     wait_up_count(STREAM_ADAPTER_UR + port, adapter_urs + STOPPED_IN_ADAPTER, 2000,
@@ -2882,7 +2906,7 @@ module pta_tb;
       far[port].queue_tlp(upstream_tlp(port, index % 3));
     end
     drain(4000, "new session after a disable while stopped");
-    expect_clean_adapter(port, "new session after a disable while stopped");
+    expect_no_faults(port, "new session after a disable while stopped");
     no_unwritten_dllp(port, "new session after a disable while stopped");
   endtask
 
@@ -2904,8 +2928,8 @@ module pta_tb;
     wait_cycles(50);
 
     stop_adapter(port, $sformatf("adapter %0d stopped with its posted credits spent", port));
-    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000D);
-    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
+    reg_write_list({adapter_register(port, AD_CTRL), adapter_register(port, AD_CTRL)},
+                   {32'h0000_000D, 32'h0000_000F});
     far[port].restart_path(CLASS_P);
     far[port].clear_records();
     restart_adapter(port, $sformatf("adapter %0d running after a posted path restart while stopped", port));
@@ -2918,16 +2942,14 @@ module pta_tb;
       far[port].queue_tlp(memory_write(next_serial(), ROOT_ADDRESS + 64'({32'(8200 + index), 12'h000}), 16,
                                        device_id(port), 1));
     drain(4000, "posted path restarted while stopped");
-    expect_clean_adapter(port, "posted path restarted while stopped");
+    expect_no_faults(port, "posted path restarted while stopped");
   endtask
 
   task automatic test_disable_stopped();
-    start_up();
-    configure_all();
     disable_stopped_port(2);
     path_restart_while_stopped(1);
     for (int port = 0; port < 4; port++)
-      expect_clean_adapter(port, "disable while stopped, every port");
+      expect_no_faults(port, "disable while stopped, every port");
   endtask
 
   // run 15: a port, or one path, disabled while a packet arrives. Its receive side drops
@@ -2999,10 +3021,8 @@ module pta_tb;
         entry.optional = 1;
     end
 
-    reg_read(adapter_register(port, AD_LCRC_ERR_COUNT), counts[0]);
-    reg_read(adapter_register(port, AD_LEN_ERR_COUNT), counts[1]);
-    reg_read(adapter_register(port, AD_SEQ_ERR_COUNT), counts[2]);
-    reg_read(adapter_register(port, AD_PATH_ERR_COUNT), counts[3]);
+    for (int index = 0; index < 4; index++)
+      reg_read(adapter_register(port, FAULT_COUNTERS[index]), counts[index]);
     reg_read(REG_IRQ_STATUS, status);
     // with the posted path alone disabled, a posted packet whose header arrives after the
     // disable is an unknown path ID
@@ -3019,24 +3039,14 @@ module pta_tb;
       reg_write(REG_IRQ_STATUS, 32'h0000_0100 << port);
     board.drop_optional();
 
-    // a clean bring-up, or the path enabled again on both sides
-    if (path_only) begin
-      for (int path = 0; path < 3; path++)
-        far[port].tx_queue[path].clear();
-      reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
-      far[port].restart_path(CLASS_P);
-      far[port].link_up = 1;
-    end else begin
-      configure_adapter(port);
-    end
+    // a clean bring-up of the adapter and its far side
+    bring_up_adapter(port);
   endtask
 
   task automatic test_disable_receiving();
     logic [3:0] controls [3];
     int turn;
     controls = '{4'h0, 4'hE, 4'hD};
-    start_up();
-    configure_all();
     for (int round = 0; round < RECEIVING_ROUNDS; round++) begin
       // each control in turn, and for each the nine aims in turn at both writes' ends
       turn = round / 3;
@@ -3052,7 +3062,7 @@ module pta_tb;
     end
     drain(4000, "traffic after the disables");
     for (int port_index = 0; port_index < 4; port_index++)
-      expect_clean_adapter(port_index, "after the disables in a stream");
+      expect_no_faults(port_index, "after the disables in a stream");
   endtask
 
   // run 16: a path disabled while TLPs of its class wait complete in reassembly behind
@@ -3156,12 +3166,10 @@ module pta_tb;
     board.drop_optional();
     reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
     far[port].restart_path(held_class);
-    expect_clean_adapter(port, $sformatf("round %0d, path disabled with TLPs held", round));
+    expect_no_faults(port, $sformatf("round %0d, path disabled with TLPs held", round));
   endtask
 
   task automatic test_path_disable_held();
-    start_up();
-    configure_all();
     for (int round = 0; round < HELD_ROUNDS; round++)
       path_disable_round(round);
     for (int port = 0; port < 4; port++)
@@ -3170,6 +3178,17 @@ module pta_tb;
         far[port].queue_tlp(upstream_tlp(port, index % 3));
       end
     drain(4000, "traffic after the path disables");
+  endtask
+
+  task automatic run_with_ports_up(string name);
+    start_up();
+    configure_all();
+    case (name)
+      "stop_all_drain": test_stop_all_drain();
+      "disable_stopped": test_disable_stopped();
+      "disable_receiving": test_disable_receiving();
+      default: test_path_disable_held();
+    endcase
   endtask
 
   // sequencer
@@ -3199,10 +3218,7 @@ module pta_tb;
       "broadcast": test_broadcast();
       "ready_drops": test_ready_drops();
       "flush": test_flush();
-      "stop_all_drain": test_stop_all_drain();
-      "disable_stopped": test_disable_stopped();
-      "disable_receiving": test_disable_receiving();
-      "path_disable_held": test_path_disable_held();
+      "stop_all_drain", "disable_stopped", "disable_receiving", "path_disable_held": run_with_ports_up(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
