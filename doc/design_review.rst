@@ -300,3 +300,75 @@ the final revision's closure.
        scan, hold buffers, halos and utilization target, and the top's from
        its rows, channels, band, west column, keep-out and ratio.
      - "Frozen outline" in the plan
+
+Cases at the ports of release 1.1
+---------------------------------
+
+Four cases were worked through the ports of ``pta_top`` in both revisions, at
+tracker depths 12 and 20, after release 1.1. Each failing case is now the
+second test of a bench run, which failed on the RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - The fabric holds ``fab_up_accept[0]`` low while port 1's far side
+       sends fourteen 256-byte writes; two fill the hub's posted upstream
+       queue and the rest wait complete in reassembly. Software writes
+       ``CLOCK_EN`` = 0x10 and the fabric then accepts again. The hub stopped
+       its merge as soon as all four stop requests were high, port 1 waited
+       for the stopped merge before it reported stopped, and the adapter
+       could report idle only after passing its TLPs through the merge:
+       ``CLOCK_STATUS`` stayed at 0xD12.
+     - serious
+     - The merge parks only once no adapter is sending on ``up`` and every
+       upstream queue is empty. While no adapter sends, a port reports
+       stopped only with the merge parked at a TLP boundary, and the top
+       closes the hub's gate only after its conditions have held for seven
+       cycles.
+     - ``stop`` (second test: held writes on ports 1 and 3, and four stops
+       in two-way traffic)
+   * - DR-25
+     - Port 2 holds nine configuration reads in its adapter with no NP
+       credits. Software stops the adapter, disables the port at the hub and
+       the adapter, brings it up again and restarts it. The adapter, whose
+       clock was gated, never saw its enable fall: the old reads went out to
+       the new link partner, and ``AD_STATUS[0]`` read the stopped adapter's
+       idle as flushed.
+     - serious
+     - The register file remembers a port or path enable that is low at any
+       time while the gate is closed and holds it low at the adapter for its
+       first cycles after the gate opens; ``AD_STATUS[0]`` reads 0 until the
+       adapter's reply has come back.
+     - ``flush`` (second test: a port disabled and a path restarted while
+       stopped)
+   * - DR-26
+     - A port is disabled (``AD_CTRL`` 0x0 or 0xE) in the last cycles of an
+       arriving 256-byte write. The path enables fell a cycle before the
+       port's active flag, so the parser counted a header on a disabled
+       path, and the framing stage closed the TLP with its LCRC check in the
+       cycle that reset the path: 1 to 4 of 40 disables counted a path or
+       LCRC error and raised ``IRQ_STATUS[8+N]``.
+     - minor
+     - The parser stops with the port enable itself; a record of a path that
+       is reset in that cycle is dropped, and the assembly's failure is gated
+       by the path's active flag as its pass already was.
+     - ``errors`` (second test: 48 disables aimed at a write's last cycles)
+   * - DR-27
+     - A path is disabled while TLPs of its class wait complete in
+       reassembly behind a held ``fab_up_accept`` bit. The sender abandons
+       the class's TLP, its head moves, and in the next cycle the sender
+       chooses a TLP of another class, which the assertion in
+       pta_rx_sender forbade though no rule is broken.
+     - minor
+     - The assertion forbids a choice in the cycle after a choice, and a
+       choice of a class whose own head moved in the cycle before, which is
+       the rule that the registered release needs.
+     - ``broadcast`` (second test: 64 path disables with held accepts);
+       assertion in pta_rx_sender

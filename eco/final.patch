@@ -296,7 +296,7 @@
      logic [4:0] kind;
 --- a/tb/pta_tb.sv
 +++ b/tb/pta_tb.sv
-@@ -964,10 +964,181 @@
+@@ -1129,10 +1129,181 @@
      drain(12000, "ordering before the upstream backlog");
      upstream_backlog();
      drain(12000, "ordering");
@@ -478,12 +478,12 @@
    // tlp dwords with their lcrc, as a data path carries them
    function automatic void tlp_stream(pta_tb_tlp tlp, output dword_t stream[$]);
      stream.delete();
-@@ -2148,6 +2319,8 @@
+@@ -3228,6 +3399,8 @@
        "workload": test_workload();
        "latency": test_latency();
        "ordering": test_ordering();
 +      "relaxed": test_relaxed();
 +      "id_based": test_id_based();
-       "errors": test_errors();
-       "starve": test_starve();
-       "reset_traffic": test_reset_traffic();
+       "errors": begin
+         test_errors();
+         fresh_start();

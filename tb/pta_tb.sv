@@ -2702,7 +2702,7 @@ module pta_tb;
     far[port].link_up = 1;
   endtask
 
-  // run 13: every adapter stopped at once while port N holds complete upstream TLPs.
+  // Every adapter stopped at once while port N holds complete upstream TLPs.
   // A stopping adapter passes every complete TLP in reassembly up before it reports
   // idle, and those TLPs leave only as fast as the hub's upstream buffer of the port,
   // and so fab_up_accept, takes them, also once all four stop requests have stopped
@@ -2796,7 +2796,7 @@ module pta_tb;
       expect_no_faults(target, "stop of every adapter");
   endtask
 
-  // run 14: a port disabled and brought up again while its adapter is stopped. The
+  // A port disabled and brought up again while its adapter is stopped. The
   // adapter must flush when its gate opens: the requests of the old session are
   // answered UR and never reach the new link partner, and the new session starts from
   // the enable state on both sides. The same holds for a path enable that falls and
@@ -2952,7 +2952,7 @@ module pta_tb;
       expect_no_faults(port, "disable while stopped, every port");
   endtask
 
-  // run 15: a port, or one path, disabled while a packet arrives. Its receive side drops
+  // A port, or one path, disabled while a packet arrives. Its receive side drops
   // every word and every TLP in reassembly uncounted, so no receive fault may be counted
   // and no receive error interrupt set.
   //
@@ -3065,7 +3065,7 @@ module pta_tb;
       expect_no_faults(port_index, "after the disables in a stream");
   endtask
 
-  // run 16: a path disabled while TLPs of its class wait complete in reassembly behind
+  // A path disabled while TLPs of its class wait complete in reassembly behind
   // fab_up_accept. The adapter drops the class's TLPs that have not begun to go up, and
   // its upstream sender goes on with the other classes.
   //
@@ -3184,11 +3184,30 @@ module pta_tb;
     start_up();
     configure_all();
     case (name)
-      "stop_all_drain": test_stop_all_drain();
-      "disable_stopped": test_disable_stopped();
-      "disable_receiving": test_disable_receiving();
       default: test_path_disable_held();
     endcase
+  endtask
+
+  // A run of two tests starts the second from a whole reset of the design
+  // and fresh models, as the first started from power-up.
+  task automatic fresh_start();
+    @(posedge clk);
+    rst_n = 0;
+    presetn = 0;
+    mirror_reset();
+    repeat (6)
+      @(posedge clk);
+    fabric.abandon();
+    board.forget();
+    fabric = new();
+    board = new();
+    for (int port = 0; port < 4; port++) begin
+      far[port] = new(port);
+      quiet_check[port] = 0;
+    end
+    for (int index = 0; index < 5; index++)
+      stopped_check[index] = 0;
+    power_up();
   endtask
 
   // sequencer
@@ -3209,15 +3228,31 @@ module pta_tb;
       "workload": test_workload();
       "latency": test_latency();
       "ordering": test_ordering();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        fresh_start();
+        test_disable_receiving();
+      end
       "starve": test_starve();
       "reset_traffic": test_reset_traffic();
       "reset_apb": test_reset_apb();
-      "stop": test_stop();
+      "stop": begin
+        test_stop();
+        fresh_start();
+        test_stop_all_drain();
+      end
       "dllp": test_dllp();
-      "broadcast": test_broadcast();
+      "broadcast": begin
+        test_broadcast();
+        fresh_start();
+        test_path_disable_held();
+      end
       "ready_drops": test_ready_drops();
-      "flush": test_flush();
+      "flush": begin
+        test_flush();
+        fresh_start();
+        test_disable_stopped();
+      end
       "stop_all_drain", "disable_stopped", "disable_receiving", "path_disable_held": run_with_ports_up(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
