@@ -29,6 +29,95 @@ proc clock_branch_input {inst} {
   return ""
 }
 
+proc clock_branch_chain {tap_net sink master x0 y0 x1 y1 branch count} {
+  set block [ord::get_db_block]
+  set chain {}
+  set from $tap_net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master clock_branch_${branch}_$index]
+    set to [odb::dbNet_create $block clock_branch_net_${branch}_$index]
+    $to setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $from
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $to
+      }
+    }
+    set f [expr {($index + 1.0) / $count}]
+    $buffer setLocation [expr {int($x0 + $f * ($x1 - $x0))}] [expr {int($y0 + $f * ($y1 - $y0))}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    lappend chain $buffer $to
+    set from $to
+  }
+  $sink connect $from
+  return $chain
+}
+
+proc clock_branch_remove {sink chain} {
+  $sink disconnect
+  foreach {buffer net} $chain {
+    $buffer setDoNotTouch 0
+  }
+  foreach {buffer net} $chain {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# The partition's registers stand its own insertion after its clock pin, which
+# its slow view gives as the clock tree paths at a 20 ps slew. The chain's
+# length is chosen so that they meet the mean clock arrival of the top's own
+# registers at SS, as the placement estimate reads it, moved by
+# CLOCK_BRANCH_OFFSET ps.
+proc clock_branch_arrival {pin} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc clock_branch_target {inst} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match DFF* $ref] || [string match SDF* $ref]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set top [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  set view ""
+  foreach lib $::env(SLOW_VIEWS) {
+    if {[file tail $lib] eq "[[$inst getMaster] getName]_ss.lib"} {
+      set view $lib
+    }
+  }
+  if {$view eq ""} {
+    error "clock branch: no slow view of [[$inst getMaster] getName]"
+  }
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\(\\w+\\) .\\s*values\\(\"(\[^\"\]+)\"\\)" $text -> values]} {
+      error "clock branch: no $kind in $view"
+    }
+    lappend paths [lindex [split $values ,] 3]
+  }
+  set inside [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+  set offset [expr {[info exists ::env(CLOCK_BRANCH_OFFSET)] ? $::env(CLOCK_BRANCH_OFFSET) : 0}]
+  puts [format "clock branch: top registers at %.1f ps, [$inst getName] registers %.1f ps after its clock pin, %.1f ps offset" \
+    $top $inside $offset]
+  return [expr {$top - $inside + $offset}]
+}
+
+# a first chain for the automatic length
+set CLOCK_BRANCH_FIRST 6
+
 set branch 0
 foreach {partition tap cell count} $::env(CLOCK_BRANCHES) {
   # the clock gate ahead of the partition's clock pin
@@ -90,25 +179,35 @@ foreach {partition tap cell count} $::env(CLOCK_BRANCHES) {
   lassign [$tap_driver getLocation] x0 y0
   lassign [$gate getLocation] x1 y1
   $sink disconnect
-  set from $tap_net
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master clock_branch_${branch}_$index]
-    set to [odb::dbNet_create $block clock_branch_net_${branch}_$index]
-    $to setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $from
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $to
+  if {$count eq "auto"} {
+    # a first chain, then one of the length that its delay per cell gives, and
+    # a last correction from the two
+    set count $CLOCK_BRANCH_FIRST
+    set chain [clock_branch_chain $tap_net $sink $master $x0 $y0 $x1 $y1 $branch $count]
+    set arrival [clock_branch_arrival [$inst getName]/clk]
+    set target [clock_branch_target $inst]
+    set tap_arrival [get_property [get_pins [$tap_driver getName]/Y] arrival_max_rise]
+    set stage [expr {($arrival - $tap_arrival) / ($count + 1.0)}]
+    foreach round {1 2} {
+      set next [expr {max(1, $count + round(($target - $arrival) / $stage))}]
+      puts [format "clock branch: $partition clk at %.1f ps with %d cells, %.1f ps wanted, so %d cells" $arrival $count $target $next]
+      if {$next == $count} {
+        break
       }
+      clock_branch_remove $sink $chain
+      set chain [clock_branch_chain $tap_net $sink $master $x0 $y0 $x1 $y1 $branch $next]
+      set next_arrival [clock_branch_arrival [$inst getName]/clk]
+      set measured [expr {abs($next_arrival - $arrival) / abs($next - $count)}]
+      if {$measured > 1.0} {
+        set stage $measured
+      }
+      set count $next
+      set arrival $next_arrival
     }
-    set f [expr {($index + 1.0) / $count}]
-    $buffer setLocation [expr {int($x0 + $f * ($x1 - $x0))}] [expr {int($y0 + $f * ($y1 - $y0))}]
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    set from $to
+  } else {
+    clock_branch_chain $tap_net $sink $master $x0 $y0 $x1 $y1 $branch $count
   }
-  $sink connect $from
+  puts "clock branch: $partition through $count x $cell"
   incr branch
 }
 global_connect

@@ -29,10 +29,17 @@ export PLACE_DENSITY = 0.55
 # apart.
 export CTS_ARGS = -max_skew 25 -max_sink_slew 75 -sink_clustering_max_diameter 40 -distance_between_buffers 60
 # The hub's clock gate hangs on the trunk, whose long wires scale less from SS
-# to FF than the top's register branches. Fed from the root through five
+# to FF than the top's register branches. Fed from the root through a chain of
 # BUFx4f, the hub's registers move later at SS and earlier at FF against the
-# top's (run 020).
-export CLOCK_BRANCHES = u_hub 1 BUFx4f_ASAP7_75t_R 6
+# top's (run 020). The chain's length follows the tree that the builder made:
+# a fixed six cells left the hub's registers 198 ps before the top's at SS
+# once a small change of the top's netlist deepened its tree (run 022).
+# The placement estimate reads the chain slower than the routed extraction
+# does (334 against 279 ps with six cells, 565 against 449 with sixteen), and
+# the fabric window at SS and FF is centred with the hub's clock pin about
+# 40 ps after the sixteen cells, so the estimate aims 55 ps later (run 022).
+export CLOCK_BRANCHES = u_hub 1 BUFx4f_ASAP7_75t_R auto
+export CLOCK_BRANCH_OFFSET = 55
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top_layer_rc.tcl
 export SLOW_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ss.lib))
 export FAST_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ff.lib))
