@@ -69,8 +69,7 @@ proc clock_branch_remove {sink chain} {
 # The partition's registers stand its own insertion after its clock pin, which
 # its slow view gives as the clock tree paths at a 20 ps slew. The chain's
 # length is chosen so that they meet the mean clock arrival of the top's own
-# registers at SS, as the placement estimate reads it, moved by
-# CLOCK_BRANCH_OFFSET ps.
+# registers at SS, as the placement estimate reads it.
 proc clock_branch_arrival {pin} {
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC)
@@ -109,10 +108,8 @@ proc clock_branch_target {inst} {
     lappend paths [lindex [split $values ,] 3]
   }
   set inside [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-  set offset [expr {[info exists ::env(CLOCK_BRANCH_OFFSET)] ? $::env(CLOCK_BRANCH_OFFSET) : 0}]
-  puts [format "clock branch: top registers at %.1f ps, [$inst getName] registers %.1f ps after its clock pin, %.1f ps offset" \
-    $top $inside $offset]
-  return [expr {$top - $inside + $offset}]
+  puts [format "clock branch: top registers at %.1f ps, [$inst getName] registers %.1f ps after its clock pin" $top $inside]
+  return [expr {$top - $inside}]
 }
 
 # a first chain for the automatic length

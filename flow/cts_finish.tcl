@@ -88,20 +88,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 source $::env(FLOW_DIR)/dont_use.tcl
-
-# Nets into ROUTED_HOLD_PINS get no repair here: the placement estimate of the
-# hub's clock branch is slower than its routed extraction, so it read hold at
-# the fabric inputs short where it was not. The routed round repairs them.
-set routed_hold_nets {}
-if {[info exists ::env(ROUTED_HOLD_PINS)]} {
-  set routed_hold_nets [get_nets -of_objects [get_pins $::env(ROUTED_HOLD_PINS)]]
-  set_dont_touch $routed_hold_nets
-  puts "repair after the tree leaves [llength $routed_hold_nets] nets to the routed round"
-}
 repair_timing_helper
-if {[llength $routed_hold_nets]} {
-  unset_dont_touch $routed_hold_nets
-}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3192,6 +3192,7 @@ module pta_tb;
   // and fresh models, as the first started from power-up.
   task automatic fresh_start();
     @(posedge clk);
+    #(clk_period_ns * 0.3);
     rst_n = 0;
     presetn = 0;
     mirror_reset();

@@ -35,14 +35,13 @@ export CTS_ARGS = -max_skew 25 -max_sink_slew 75 -sink_clustering_max_diameter 4
 # a fixed six cells left the hub's registers 198 ps before the top's at SS
 # once a small change of the top's netlist deepened its tree (run 022).
 # The placement estimate reads the chain slower than the routed extraction
-# does (334 against 279 ps with six cells, 565 against 449 with sixteen), so
-# repair after the tree read hold at the fabric inputs short and padded them
-# by up to 83 ps that sign-off did not need; those nets are repaired on the
-# routed layout only. The fabric window at SS and FF is centred with one cell
-# more than the sixteen that the aim at the top's registers gives (run 022).
+# (334 against 279 ps with six cells, 565 against 449 with sixteen), and repair
+# after the tree then pads the fabric inputs for hold at FF. Aimed later than
+# the top's registers, the chain drew more of that padding than it gave the
+# fabric inputs' setup (-58 ps with eighteen cells against -23 ps with
+# sixteen, run 022), so it aims at the top's registers as the estimate reads
+# them.
 export CLOCK_BRANCHES = u_hub 1 BUFx4f_ASAP7_75t_R auto
-export CLOCK_BRANCH_OFFSET = 25
-export ROUTED_HOLD_PINS = u_hub/fab_dn_*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top_layer_rc.tcl
 export SLOW_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ss.lib))
 export FAST_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ff.lib))
