@@ -21,6 +21,7 @@ help:
 	@echo "make ci           the checks that run on every landing"
 	@echo "make flow-all     synthesis and placement of every level, with the partitions' abstracts"
 	@echo "make handoff      hand-off views of both revisions in build/handoff/REV/, listed in its MANIFEST.csv"
+	@echo "make bench-extra  the bench runs beyond the twelve of the sign-off bench check, both revisions (outside CI)"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module pta_top $(pta_top_RTL) $(SIM_MODELS)
@@ -106,6 +107,14 @@ ci: lint model-test four-state
 	wait $$side || status=1; \
 	exit $$status
 
+# bench runs beyond the twelve that the sign-off command's bench check takes,
+# on both revisions (outside CI)
+bench-extra: final-rtl
+	status=0; \
+	scripts/bench_extra.sh $(CURDIR) $(CURDIR)/build/bench_extra/base || status=1; \
+	scripts/bench_extra.sh $(CURDIR)/$(FINAL_DIR) $(CURDIR)/build/bench_extra/final +rev=final || status=1; \
+	exit $$status
+
 # Every level of both revisions from the checkout to GDS, the sign-off
 # command on each, then the project's own checks for each revision. The four
 # partition layouts (adapter and hub of each revision) go side by side. The
@@ -123,7 +132,7 @@ SIGNOFF_RUNS := pta_adapter-base pta_hub-base pta_adapter-final pta_top-base pta
 FINAL_RESULTS = $(FINAL_FLOW_BUILD)/$(1)/results/asap7/$(1)/final
 BASE_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: signoff signoff-layouts signoff-partition-layouts signoff-top-layouts signoff-runs signoff-partition-runs \
+.PHONY: bench-extra signoff signoff-layouts signoff-partition-layouts signoff-top-layouts signoff-runs signoff-partition-runs \
   signoff-top-runs signoff-verdicts signoff-checks-base signoff-checks-final
 signoff:
 	status=0; \

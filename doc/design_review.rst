@@ -306,7 +306,9 @@ Cases at the ports of release 1.1
 
 Four cases were worked through the ports of ``pta_top`` in both revisions, at
 tracker depths 12 and 20, after release 1.1. Each failing case is now the
-second test of a bench run, which failed on the RTL before its fix.
+bench run of its own, which failed on the RTL before its fix. The sign-off
+command's bench check takes twelve runs, so these four run outside it
+(``make bench-extra``).
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +334,8 @@ second test of a bench run, which failed on the RTL before its fix.
        stopped only with the merge parked at a TLP boundary, and the top
        closes the hub's gate only after its conditions have held for seven
        cycles.
-     - ``stop`` (second test: held writes on ports 1 and 3, and four stops
-       in two-way traffic)
+     - ``stop_all_drain`` (held writes on ports 1 and 3, and four stops in
+       two-way traffic)
    * - DR-25
      - Port 2 holds nine configuration reads in its adapter with no NP
        credits. Software stops the adapter, disables the port at the hub and
@@ -346,7 +348,7 @@ second test of a bench run, which failed on the RTL before its fix.
        time while the gate is closed and holds it low at the adapter for its
        first cycles after the gate opens; ``AD_STATUS[0]`` reads 0 until the
        adapter's reply has come back.
-     - ``flush`` (second test: a port disabled and a path restarted while
+     - ``disable_stopped`` (a port disabled and a path restarted while
        stopped)
    * - DR-26
      - A port is disabled (``AD_CTRL`` 0x0 or 0xE) in the last cycles of an
@@ -359,7 +361,7 @@ second test of a bench run, which failed on the RTL before its fix.
      - The parser stops with the port enable itself; a record of a path that
        is reset in that cycle is dropped, and the assembly's failure is gated
        by the path's active flag as its pass already was.
-     - ``errors`` (second test: 48 disables aimed at a write's last cycles)
+     - ``disable_receiving`` (48 disables aimed at a write's last cycles)
    * - DR-27
      - A path is disabled while TLPs of its class wait complete in
        reassembly behind a held ``fab_up_accept`` bit. The sender abandons
@@ -370,5 +372,5 @@ second test of a bench run, which failed on the RTL before its fix.
      - The assertion forbids a choice in the cycle after a choice, and a
        choice of a class whose own head moved in the cycle before, which is
        the rule that the registered release needs.
-     - ``broadcast`` (second test: 64 path disables with held accepts);
+     - ``path_disable_held`` (64 path disables with held accepts);
        assertion in pta_rx_sender

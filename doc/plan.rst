@@ -1374,8 +1374,7 @@ The top-level testbench is self-checking against a reference model written from
 this specification and the interface specification. It drives the fabric, APB
 and a far-side model on each transport port, which is a second adapter model
 with its own credits. The partitions are tested where they stand. Each run is
-selected by ``+test=NAME``. A run that lists a second test resets the design
-and every model before it:
+selected by ``+test=NAME``:
 
 ============== ==================================================================
 run            covers
@@ -1392,8 +1391,7 @@ ordering       mixed P, NP and Cpl with credits and ready withheld per class at
                send order and merge, with ``fab_up_accept`` per class
 errors         LCRC, length, sequence and path errors, misframed sop markers,
                padding, lost packets and lost grants; counters, interrupts, debit
-               reports and credit recovery; then 48 port or path disables in the
-               last cycles of an arriving write, which count nothing
+               reports and credit recovery
 starve         port 0's NP credits withheld, ``TRACKER_DEPTH`` + 5 reads (the
                fabric's limit, 17 as built) then a posted write and a
                completion to port 0 and a completion to port 1, each of which
@@ -1407,23 +1405,29 @@ reset_apb      ``rst_n`` for 1 to 50 cycles at every offset of an APB write of
                AD_DLLP_TX and a read of a counter, ``presetn`` alone and both
                together, an access in the first cycle after each reset
 stop           each partition stopped in every cycle of a ``dn`` TLP, an ``up``
-               TLP and a transport packet each way, then restarted; then every
-               adapter stopped (``CLOCK_EN`` = 0x10) while one holds complete
-               writes behind a held ``fab_up_accept``, and four times in two-way
-               traffic
+               TLP and a transport packet each way, then restarted
 dllp           DLLP transmit and receive, busy refusal, the four-entry queue, two
                DLLPs 45 and 2 cycles apart, overflow
 broadcast      PME_Turn_Off after posted traffic on all ports, against a full
-               posted queue; PME_TO_Ack gathering; local messages; then 64 path
-               disables while TLPs of the class wait behind a held
-               ``fab_up_accept`` bit
+               posted queue; PME_TO_Ack gathering; local messages
 ready_drops    ``tpN_tx_ready`` and ``fab_up_ready`` dropped for 1 to 3 cycles at
                every word of a 33-word packet and every beat of a TLP
 flush          a port disabled in mid-traffic and with its far side silent;
                UR completions, discards, ``sts_idle`` and ``sts_flushed``, other
-               ports unaffected, enable ignored until the flush ends; then a
-               port disabled and a path restarted while the adapter is stopped
+               ports unaffected, enable ignored until the flush ends
+stop_all_drain every adapter stopped (``CLOCK_EN`` = 0x10) while port 1, then
+               port 3, holds complete writes behind a held ``fab_up_accept``;
+               then four such stops in two-way traffic
+disable_       a port disabled and brought up again, and a path restarted,
+stopped        while the adapter is stopped
+disable_       48 port or path disables in the last cycles of an arriving
+receiving      write, which count no receive fault
+path_disable_  64 path disables while TLPs of the class wait complete behind a
+held           held ``fab_up_accept`` bit
 ============== ==================================================================
+
+The sign-off command's bench check takes at most twelve runs, so it runs the
+first twelve. The last four are run by ``make bench-extra``.
 
 Assertions in the RTL:
 

@@ -478,12 +478,12 @@
    // tlp dwords with their lcrc, as a data path carries them
    function automatic void tlp_stream(pta_tb_tlp tlp, output dword_t stream[$]);
      stream.delete();
-@@ -3228,6 +3399,8 @@
+@@ -3209,6 +3380,8 @@
        "workload": test_workload();
        "latency": test_latency();
        "ordering": test_ordering();
 +      "relaxed": test_relaxed();
 +      "id_based": test_id_based();
-       "errors": begin
-         test_errors();
-         fresh_start();
+       "errors": test_errors();
+       "starve": test_starve();
+       "reset_traffic": test_reset_traffic();

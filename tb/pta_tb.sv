@@ -3184,31 +3184,11 @@ module pta_tb;
     start_up();
     configure_all();
     case (name)
+      "stop_all_drain": test_stop_all_drain();
+      "disable_stopped": test_disable_stopped();
+      "disable_receiving": test_disable_receiving();
       default: test_path_disable_held();
     endcase
-  endtask
-
-  // A run of two tests starts the second from a whole reset of the design
-  // and fresh models, as the first started from power-up.
-  task automatic fresh_start();
-    @(posedge clk);
-    #(clk_period_ns * 0.3);
-    rst_n = 0;
-    presetn = 0;
-    mirror_reset();
-    repeat (6)
-      @(posedge clk);
-    fabric.abandon();
-    board.forget();
-    fabric = new();
-    board = new();
-    for (int port = 0; port < 4; port++) begin
-      far[port] = new(port);
-      quiet_check[port] = 0;
-    end
-    for (int index = 0; index < 5; index++)
-      stopped_check[index] = 0;
-    power_up();
   endtask
 
   // sequencer
@@ -3229,31 +3209,15 @@ module pta_tb;
       "workload": test_workload();
       "latency": test_latency();
       "ordering": test_ordering();
-      "errors": begin
-        test_errors();
-        fresh_start();
-        test_disable_receiving();
-      end
+      "errors": test_errors();
       "starve": test_starve();
       "reset_traffic": test_reset_traffic();
       "reset_apb": test_reset_apb();
-      "stop": begin
-        test_stop();
-        fresh_start();
-        test_stop_all_drain();
-      end
+      "stop": test_stop();
       "dllp": test_dllp();
-      "broadcast": begin
-        test_broadcast();
-        fresh_start();
-        test_path_disable_held();
-      end
+      "broadcast": test_broadcast();
       "ready_drops": test_ready_drops();
-      "flush": begin
-        test_flush();
-        fresh_start();
-        test_disable_stopped();
-      end
+      "flush": test_flush();
       "stop_all_drain", "disable_stopped", "disable_receiving", "path_disable_held": run_with_ports_up(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
