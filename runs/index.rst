@@ -7,7 +7,9 @@ detailed-route trial of the placement without a clock tree, where one was run.
 Rows of runs 008, 010, 011, 016, 018 and 020 at the routed stage give the sign-off command's
 slack (setup at SS, hold at the worst corner) and the flow's global-route
 overflow and router faults (runs 016 and 018: the sign-off router-violation count). Rows of run 013 give the flow's two-corner view
-after the round of repair on the extracted routes.
+after the round of repair on the extracted routes. Rows of run 022 give the
+sign-off command's slack check run alone (``--only slack``), TNS as the sum of
+the misses that it prints.
 
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC count area             commit or working state
@@ -56,6 +58,11 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 021 pta_adapter routed        +14.6    0        +13.6     not read       0         4,765 um2        696e71b, final
 021 pta_top     routed        +3.7     0        +10.0     not read       0         3,086 um2        07b5c93
 021 pta_top     routed        +3.7     0        +10.0     not read       0         3,087 um2        07b5c93, final
+022 pta_top     routed        -198.3   -43,460  +11.5     not read       not read  not read         working copy, t1
+022 pta_top     routed        -22.8    -58.8    +10.7     not read       not read  not read         96600b0, t2
+022 pta_top     routed        -58.2    -1,459   +10.5     not read       not read  not read         working copy, t3
+022 pta_top     routed        -41.2    -461.3   +9.9      not read       not read  not read         working copy, t4
+022 pta_top     routed        -31.6    -128.3   +10.7     not read       not read  not read         96600b0, t2, final
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -80,3 +87,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 019-final-top-eco
 - 020-hub-clock-branch
 - 021-flat-timing-reference
+- 022-stop-disable-mends
