@@ -19,21 +19,25 @@ adapter's receive side (``pta_adapter_rx``, ``pta_rx_framing``,
 ``pta_rx_assembly``, the assertion in ``pta_rx_sender``). None touches a file
 of the final revision's patch. Each defect has a bench run of its own
 (``stop_all_drain``, ``disable_stopped``, ``disable_receiving``,
-``path_disable_held``), which failed on the RTL before the mends (e030df6):
+``path_disable_held``). ``scripts/bench_extra.sh`` with the testbench of
+a79ef7b and the RTL of e030df6, before the mends, fails every one of them with
+seeds 1 to 3:
 
 ================== ================================================================
-run                failure before the mends (seed 1)
+run                first failure before the mends (seed 1)
 ================== ================================================================
-stop_all_drain     register 0008 (CLOCK_STATUS) stays at 0x0D12, waiting for 0x0F10
-disable_stopped    port 2: a request of the old session reaches the new link;
-                   0 of 9 reads answered UR by the adapter
-disable_receiving  9 to 11 of 48 disables count an LCRC or path error (seeds 1 to 3)
-path_disable_held  assertion in pta_rx_sender (seeds 1 to 3)
+stop_all_drain     CLOCK_STATUS stays at 0x0D12, waiting for 0x0F10 (cycle 12,846)
+disable_stopped    port 2: a read of the old session (serial 0) reaches the new
+                   link (cycle 7,889)
+disable_receiving  round 3, adapter 3 cleared to 0 in a stream: 1 LCRC and 1 path
+                   error counted (seeds 2 and 3: a sequence error, an LCRC error)
+path_disable_held  the assertion in pta_rx_sender fails (adapter 3)
 ================== ================================================================
 
-With the mends each passes with seeds 1 to 3 (19,561, 13,491, 71,779 and
-83,476 cycles at seed 1), and the twelve bench runs pass with seeds 1 and 2 at
-the cycle counts they had before.
+``make bench-extra`` at a79ef7b, with the mends, passes all four with seeds 1
+to 3 on both revisions (base at seed 1: 18,750, 13,491, 79,910 and 83,476
+cycles). The twelve bench runs of the sign-off list pass with seeds 1 and 2
+at the cycle counts they had before the mends.
 
 The sign-off command's design check allows at most twelve bench runs, so the
 four new runs stand outside its bench check and are run by ``make
