@@ -16,6 +16,43 @@ Timing corners), and the sign-off command notes them as estimates in every run.
 The SRAMs' power is the figure that the integration notes give for each macro,
 not a measurement.
 
+After release 1.1: run 022
+--------------------------
+
+Run 022 (``runs/022-stop-disable-mends.rst``) mends four defects at the
+ports in both revisions (design review DR-24 to DR-27) and lays every level
+out again, in one clean clone of 96600b0 whose partition runs read the
+testbench of a79ef7b (later commits change documents, records and runs
+outside the sign-off list only). Its sign-off command runs, each read in
+full where it had ended:
+
+=================== ============ ================================================
+level               revision     run 022
+=================== ============ ================================================
+pta_adapter         base         SIGNOFF PASS at a79ef7b (28 checks; setup
+                                 +14.1 ps, hold +13.4 ps, 37.7 mW, IR 0.73% /
+                                 0.75%, 27,040 cells)
+pta_hub             both         SIGNOFF PASS at a79ef7b (28 checks; setup
+                                 +22.5 ps, hold +13.2 ps, 51.3 mW, IR 0.51% /
+                                 0.52%, 21,068 cells)
+pta_adapter         final        whole run started 06:26 UTC, not finished at
+                                 this commit
+pta_top             base         whole run not made; slack check alone
+                                 -22.8 ps setup, +10.7 ps hold
+pta_top             final        whole run not made; slack check alone
+                                 -31.6 ps setup, +10.7 ps hold
+=================== ============ ================================================
+
+The tops' slack checks, run alone on these layouts, miss setup at SS (base
+-22.8 ps on five fabric inputs, final -31.6 ps on nine inputs with
+``tp0_tx_ready`` into adapter 0 worst) and meet hold (+10.7 ps). Flat timing
+of the base revision misses setup by 13.9 ps at SS and hold by 3.1 ps at SS
+and 9.8 ps at FF, with every level's registers within 43 ps of the top's. The
+run record gives the cause: the top's tree now reaches its registers about
+820 ps after the clock port at SS, and the 5% derate on the launch and capture
+clock paths, which share only the root buffer, leaves ``fab_dn_valid`` a
+window of 4.5 ps. The sections after this one record run 021 and release 1.1.
+
 After release 1.1: run 021
 --------------------------
 

@@ -7,9 +7,10 @@ detailed-route trial of the placement without a clock tree, where one was run.
 Rows of runs 008, 010, 011, 016, 018 and 020 at the routed stage give the sign-off command's
 slack (setup at SS, hold at the worst corner) and the flow's global-route
 overflow and router faults (runs 016 and 018: the sign-off router-violation count). Rows of run 013 give the flow's two-corner view
-after the round of repair on the extracted routes. Rows of run 022 give the
-sign-off command's slack check run alone (``--only slack``), TNS as the sum of
-the misses that it prints.
+after the round of repair on the extracted routes. The partition rows of
+run 022 give their whole sign-off runs, the top rows the sign-off command's
+slack check run alone (``--only slack``), TNS as the sum of the misses that it
+prints.
 
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC count area             commit or working state
@@ -58,6 +59,8 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 021 pta_adapter routed        +14.6    0        +13.6     not read       0         4,765 um2        696e71b, final
 021 pta_top     routed        +3.7     0        +10.0     not read       0         3,086 um2        07b5c93
 021 pta_top     routed        +3.7     0        +10.0     not read       0         3,087 um2        07b5c93, final
+022 pta_adapter routed        +14.1    0        +13.4     not read       0         4,626 um2        a79ef7b
+022 pta_hub     routed        +22.5    0        +13.2     not read       0         4,270 um2        a79ef7b
 022 pta_top     routed        -198.3   -43,460  +11.5     not read       not read  not read         working copy, t1
 022 pta_top     routed        -22.8    -58.8    +10.7     not read       not read  not read         96600b0, t2
 022 pta_top     routed        -58.2    -1,459   +10.5     not read       not read  not read         working copy, t3

@@ -1,19 +1,19 @@
 name,figure,value
 pta_adapter-base,bench_cycles_per_posted_write,35.94
 pta_adapter-base,bench_grant_to_first_word_cycles,7
-pta_adapter-base,cell_area_um2,4632.21
+pta_adapter-base,cell_area_um2,4626.42
 pta_adapter-base,core_area_um2,13449
 pta_adapter-base,die_area_um2,13956.2
-pta_adapter-base,excepted_endpoints,1138
+pta_adapter-base,excepted_endpoints,1092
 pta_adapter-base,exceptions,5
-pta_adapter-base,hold_slack_ns,0.013967
+pta_adapter-base,hold_slack_ns,0.013416
 pta_adapter-base,max_delays_ns,8.71104
 pta_adapter-base,period_ns,0.8888
-pta_adapter-base,power_mw,37.5891
-pta_adapter-base,setup_slack_ns,0.017152
-pta_adapter-base,synth_cells,26942
+pta_adapter-base,power_mw,37.6559
+pta_adapter-base,setup_slack_ns,0.01411
+pta_adapter-base,synth_cells,27045
 pta_adapter-base,timed_endpoints,24518
-pta_adapter-base,wire_length_um,206622
+pta_adapter-base,wire_length_um,206602
 pta_adapter-final,bench_cycles_per_posted_write,35.94
 pta_adapter-final,bench_grant_to_first_word_cycles,7
 pta_adapter-final,cell_area_um2,4764.69
@@ -31,18 +31,18 @@ pta_adapter-final,timed_endpoints,25286
 pta_adapter-final,wire_length_um,214573
 pta_hub-base,bench_cycles_per_posted_write,35.94
 pta_hub-base,bench_grant_to_first_word_cycles,7
-pta_hub-base,cell_area_um2,4323.25
+pta_hub-base,cell_area_um2,4270.42
 pta_hub-base,core_area_um2,21378.5
 pta_hub-base,die_area_um2,22271.7
 pta_hub-base,excepted_endpoints,0
 pta_hub-base,exceptions,4
-pta_hub-base,hold_slack_ns,0.012395
+pta_hub-base,hold_slack_ns,0.01316
 pta_hub-base,period_ns,0.8888
-pta_hub-base,power_mw,51.3627
-pta_hub-base,setup_slack_ns,0.006403
-pta_hub-base,synth_cells,21085
-pta_hub-base,timed_endpoints,28042
-pta_hub-base,wire_length_um,438435
+pta_hub-base,power_mw,51.2918
+pta_hub-base,setup_slack_ns,0.02254
+pta_hub-base,synth_cells,21081
+pta_hub-base,timed_endpoints,28050
+pta_hub-base,wire_length_um,436991
 pta_top-base,bench_cycles_per_posted_write,35.94
 pta_top-base,bench_grant_to_first_word_cycles,7
 pta_top-base,cell_area_um2,3085.99
