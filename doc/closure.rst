@@ -35,8 +35,10 @@ pta_adapter         base         SIGNOFF PASS at a79ef7b (28 checks; setup
 pta_hub             both         SIGNOFF PASS at a79ef7b (28 checks; setup
                                  +22.5 ps, hold +13.2 ps, 51.3 mW, IR 0.51% /
                                  0.52%, 21,068 cells)
-pta_adapter         final        whole run started 06:26 UTC, not finished at
-                                 this commit
+pta_adapter         final        SIGNOFF PASS at a79ef7b (29 checks; setup
+                                 +11.3 ps, hold +13.8 ps, 37.9 mW, IR 0.65% /
+                                 0.66%, 27,761 cells, frozen outline and both
+                                 bench goals passed)
 pta_top             base         whole run not made; slack check alone
                                  -22.8 ps setup, +10.7 ps hold
 pta_top             final        whole run not made; slack check alone

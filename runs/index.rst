@@ -61,6 +61,7 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 021 pta_top     routed        +3.7     0        +10.0     not read       0         3,087 um2        07b5c93, final
 022 pta_adapter routed        +14.1    0        +13.4     not read       0         4,626 um2        a79ef7b
 022 pta_hub     routed        +22.5    0        +13.2     not read       0         4,270 um2        a79ef7b
+022 pta_adapter routed        +11.3    0        +13.8     not read       0         4,768 um2        a79ef7b, final
 022 pta_top     routed        -198.3   -43,460  +11.5     not read       not read  not read         working copy, t1
 022 pta_top     routed        -22.8    -58.8    +10.7     not read       not read  not read         96600b0, t2
 022 pta_top     routed        -58.2    -1,459   +10.5     not read       not read  not read         working copy, t3

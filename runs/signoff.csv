@@ -16,19 +16,19 @@ pta_adapter-base,timed_endpoints,24518
 pta_adapter-base,wire_length_um,206602
 pta_adapter-final,bench_cycles_per_posted_write,35.94
 pta_adapter-final,bench_grant_to_first_word_cycles,7
-pta_adapter-final,cell_area_um2,4764.69
+pta_adapter-final,cell_area_um2,4768.4
 pta_adapter-final,core_area_um2,13449
 pta_adapter-final,die_area_um2,13956.2
-pta_adapter-final,excepted_endpoints,1094
+pta_adapter-final,excepted_endpoints,1102
 pta_adapter-final,exceptions,5
-pta_adapter-final,hold_slack_ns,0.0136
+pta_adapter-final,hold_slack_ns,0.013809
 pta_adapter-final,max_delays_ns,8.71104
 pta_adapter-final,period_ns,0.8888
-pta_adapter-final,power_mw,37.9576
-pta_adapter-final,setup_slack_ns,0.014644
-pta_adapter-final,synth_cells,27489
+pta_adapter-final,power_mw,37.8703
+pta_adapter-final,setup_slack_ns,0.011331
+pta_adapter-final,synth_cells,27766
 pta_adapter-final,timed_endpoints,25286
-pta_adapter-final,wire_length_um,214573
+pta_adapter-final,wire_length_um,213365
 pta_hub-base,bench_cycles_per_posted_write,35.94
 pta_hub-base,bench_grant_to_first_word_cycles,7
 pta_hub-base,cell_area_um2,4270.42
