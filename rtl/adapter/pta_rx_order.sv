@@ -149,13 +149,17 @@ module pta_rx_order
   // A disabled posted path drops every posted TLP, which releases every barrier
   // then waiting. The closures that a disabled class leaves on waiting posted
   // TLPs are older than any it gets later, so they are counted and skipped.
+  // The newest posted TLP's closure is lost with the class, unless a posted TLP
+  // passes in that cycle and moves it to its line while the newest one stays.
   logic [5:0] barriers_np_next;
   logic [6:0] barriers_cpl_next;
   logic       use_np;
   logic       use_cpl;
+  logic       newest_kept;
 
   assign barriers_np_next  = barriers_np_q + 6'(barrier_np) - 6'(select_np && head_np_barrier);
   assign barriers_cpl_next = barriers_cpl_q + 7'(barrier_cpl) - 7'(select_cpl && head_cpl_barrier);
+  assign newest_kept       = pass_p && !(select_p && head_is_newest);
   assign use_np            = closure_np && stale_np_q == 6'd0;
   assign use_cpl           = closure_cpl && stale_cpl_q == 7'd0;
 
@@ -165,12 +169,12 @@ module pta_rx_order
       stale_cpl_q <= 7'd0;
     end else begin
       if (!path_active[CLASS_NP]) begin
-        stale_np_q <= stale_np_q + barriers_np_q - closures_np_q - 6'(newest_np_q) - 6'(closure_np && !head_is_newest);
+        stale_np_q <= stale_np_q + barriers_np_q - closures_np_q - 6'(newest_np_q && !newest_kept) - 6'(closure_np && !head_is_newest);
       end else if (closure_np && stale_np_q != 6'd0) begin
         stale_np_q <= stale_np_q - 6'd1;
       end
       if (!path_active[CLASS_CPL]) begin
-        stale_cpl_q <= stale_cpl_q + barriers_cpl_q - closures_cpl_q - 7'(newest_cpl_q) - 7'(closure_cpl && !head_is_newest);
+        stale_cpl_q <= stale_cpl_q + barriers_cpl_q - closures_cpl_q - 7'(newest_cpl_q && !newest_kept) - 7'(closure_cpl && !head_is_newest);
       end else if (closure_cpl && stale_cpl_q != 7'd0) begin
         stale_cpl_q <= stale_cpl_q - 7'd1;
       end

@@ -284,6 +284,9 @@ module pta_rx_parser
       presented = 1'b0;
       open = 3'b000;
     end
+
+    // a disabled path drops its unfinished TLP, so it keeps no TLP open
+    open = open & path_active;
   end
 
   // stop at a word boundary with no packet and no TLP open
