@@ -36,3 +36,42 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "SRAM clock pins held out of the tree: [expr {[llength $::macro_clock_pins] / 2}]"
+
+# partition clock gates
+# A partition's gate leaves the clock net while the tree is built and is fed
+# afterwards from near the root (flow/clock_branch.tcl). Left on the net, it
+# counts with the partition's own insertion, so the builder delayed every
+# register of the top to meet the partitions' registers, 820 ps at SS, and the
+# derate on that latency closed the fabric and transport windows.
+set ::gate_clock_pins {}
+if {[info exists ::env(CLOCK_BRANCHES)]} {
+  foreach {partition tap cell count} $::env(CLOCK_BRANCHES) {
+    set inst [$block findInst $partition]
+    if {$inst eq "NULL"} {
+      error "no instance $partition"
+    }
+    set net [[$inst findITerm clk] getNet]
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "no clock gate drives $partition/clk"
+    }
+    set iterm [$gate findITerm CLK]
+    lappend ::gate_clock_pins [$gate getName] [[$iterm getNet] getName]
+    $iterm disconnect
+
+    # The placer keeps the gate by its enable logic, up to 400 um from the
+    # partition, and the gate's own output then drove that wire. It stands
+    # beside the partition's clock pin instead.
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set width [[$gate getMaster] getWidth]
+    $gate setLocation [expr {int($x - $width / 2)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+puts "partition clock gates held out of the tree: [expr {[llength $::gate_clock_pins] / 2}]"

@@ -28,20 +28,30 @@ export PLACE_DENSITY = 0.55
 # at SS and up to 10 ps late at FF (run 014). Tree cells stand at most 60 um
 # apart.
 export CTS_ARGS = -max_skew 25 -max_sink_slew 75 -sink_clustering_max_diameter 40 -distance_between_buffers 60
-# The hub's clock gate hangs on the trunk, whose long wires scale less from SS
-# to FF than the top's register branches. Fed from the root through a chain of
-# BUFx4f, the hub's registers move later at SS and earlier at FF against the
-# top's (run 020). The chain's length follows the tree that the builder made:
-# a fixed six cells left the hub's registers 198 ps before the top's at SS
-# once a small change of the top's netlist deepened its tree (run 022).
-# The placement estimate reads the chain slower than the routed extraction
-# (334 against 279 ps with six cells, 565 against 449 with sixteen), and repair
-# after the tree then pads the fabric inputs for hold at FF. Aimed later than
-# the top's registers, the chain drew more of that padding than it gave the
-# fabric inputs' setup (-58 ps with eighteen cells against -23 ps with
-# sixteen, run 022), so it aims at the top's registers as the estimate reads
-# them.
-export CLOCK_BRANCHES = u_hub 1 BUFx4f_ASAP7_75t_R auto
+# Every partition's clock gate is held out of the tree, placed beside the
+# partition's clock pin and fed afterwards from a net of the tree through a
+# chain of cells (flow/cts_prepare.tcl, flow/clock_branch.tcl), so that the
+# builder times the top's own registers alone. On the tree, the gates counted
+# with the partitions' insertion, the builder delayed the top's registers to
+# about 820 ps at SS to meet them, and the 5% derate on that latency left the
+# fabric window of fab_dn_valid 4.5 ps wide (run 022). Each chain's length is
+# chosen so that the partition's registers meet the mean arrival of the top's
+# registers at SS as the placement estimate reads it. BUFx4f cells 60 um apart
+# took 54 ps a cell at SS and could not reach the hub in time from the root,
+# so the chains use BUFx12f up to 100 um apart.
+export CLOCK_BRANCHES = u_hub 1 BUFx12f_ASAP7_75t_R auto \
+  u_adapter0 1 BUFx12f_ASAP7_75t_R auto u_adapter1 1 BUFx12f_ASAP7_75t_R auto \
+  u_adapter2 1 BUFx12f_ASAP7_75t_R auto u_adapter3 1 BUFx12f_ASAP7_75t_R auto
+export CLOCK_BRANCH_SPACING = 100
+# The routed extraction reads the top's tree faster than the placement
+# estimate, by 41 ps at SS, and the chains by 22 to 37 ps, which left the
+# partitions' registers up to 25 ps late at SS and 31 ps at FF against the
+# top's. A chain with long wires also slows less from FF to SS than the
+# top's tree and the partitions' own (SS/FF 1.70 for adapter 3's pin against
+# 1.82 for the top's registers), so a partition balanced at SS is late at FF.
+# Aimed 12 ps early, they stood 4 to 17 ps late at SS and 2 to 16 ps at FF,
+# with hold at FF short by 0.3 ps on tp3_tx_ready; they aim 20 ps early.
+export CLOCK_BRANCH_EARLY = 20
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top_layer_rc.tcl
 export SLOW_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ss.lib))
 export FAST_VIEWS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/*_ff.lib))
@@ -65,6 +75,10 @@ export HOLD_SLACK_MARGIN = 5
 # missed setup at SS by 2 ps when timed one corner at a time.
 export SETUP_SLACK_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
+# The router's extraction read the transport inputs' hold at FF about 5 ps
+# better than sign-off (tp2_tx_ready +0.8 against -4.2 ps), so the routed round
+# repairs hold up to 10 ps.
+export ECO_HOLD_MARGIN = 10
 # Fast input buffers on the fabric and transport inputs (flow/port_buffers.tcl).
 # The stock port buffer, BUFx2, drove the wire into the hub at a 95 ps slew
 # and took 64 ps of the fabric window at SS; the faster buffer leaves the
