@@ -59,13 +59,16 @@ foreach pin $near {
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]
   }
   set partition_net [$iterm getNet]
-  lappend added [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location $place \
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location $place \
     -buffer_name final_eco_slew_$index -net_name final_eco_slew_net_$index]
+  lappend added $buffer
   # The loads of an output keep the name of their net, which now starts at
   # the buffer, so that only the partition and the buffer count as changed.
+  # The new net is found from the buffer, since the router may append a
+  # number to the name that it was given.
   if {![$iterm isInputSignal]} {
     set net_name [$partition_net getName]
-    set buffered_net [$block findNet final_eco_slew_net_$index]
+    set buffered_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
     $partition_net rename final_eco_slew_swap
     $buffered_net rename $net_name
     $partition_net rename final_eco_slew_net_$index
