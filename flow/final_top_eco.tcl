@@ -81,17 +81,21 @@ foreach pin $near {
 # (tp_tx_ready: the top's routed paths missed by up to 7.9 ps at FF in the
 # final top's sign-off run at 303e388, where the router's view read -1.4 ps).
 # Every final adapter input within ECO_HOLD_MARGIN ps of a hold miss at FF
-# gets one delay cell beside it, about 12 ps at FF and 28 ps at SS; these
-# inputs have 33 ps of setup and more at SS.
+# gets one cell beside it: an HB1xp67 (about 12 ps at FF and 28 to 39 ps at
+# SS) where it needs more than 12 ps, a BUFx2 otherwise. With an HB1xp67 on
+# each, tp3_tx_ready, which the router's view read 0.3 ps inside the margin,
+# missed setup at SS by 6.4 ps in flat timing and kept 21.9 ps of hold at FF.
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_FINAL_HOLD_MARGIN] ? $::env(ECO_FINAL_HOLD_MARGIN) : 8}]
 set report $::env(RESULTS_DIR)/5_2_route_final_eco_hold.rpt
 report_checks -path_delay min -corner BC -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin -format end > $report
 set short {}
+set short_slack [dict create]
 set file [open $report]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^(u_adapter\d+/\S+)\s+(?:\(\S+\)\s+)?([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin required arrival slack]
       && [lsearch -exact $short $pin] < 0} {
     lappend short $pin
+    dict set short_slack $pin $slack
     puts "near a hold miss: $pin slack $slack"
   }
 }
@@ -100,7 +104,9 @@ set index 0
 foreach pin $short {
   lassign [split $pin /] inst_name term_name
   lassign [[[$block findInst $inst_name] findITerm $term_name] getAvgXY] found x y
-  lappend added [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
+  set pad [expr {[dict get $short_slack $pin] < $hold_margin - 12.0 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  puts "hold pad on $pin: $pad"
+  lappend added [insert_buffer -buffer_cell $pad -load_pins [get_pins $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name final_eco_hold_$index -net_name final_eco_hold_net_$index]
   incr index
