@@ -6,7 +6,7 @@ set -u
 root=$1
 out=$2
 shift 2
-runs="stop_all_drain disable_stopped disable_receiving path_disable_held"
+runs="stop_all_drain disable_stopped disable_receiving path_disable_held cpl_after_path_reset stop_after_path_disable"
 seeds="1 2 3"
 
 files=$(python3 - "$root" <<'PY'

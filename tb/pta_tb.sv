@@ -3180,6 +3180,227 @@ module pta_tb;
     drain(4000, "traffic after the path disables");
   endtask
 
+  // A completion or request path cleared and set again while TLPs of its class wait
+  // behind posted writes. In each round fab_up_accept[0] and the class's bit are low
+  // while far side N sends four 256-byte writes, two of which fill the hub's posted
+  // queue of the port and two wait in reassembly, and then twelve pairs of a one-dword
+  // write and a one-dword TLP of the class, each of which passes its checks behind
+  // waiting posted writes. The path is cleared at both ends while the pairs arrive, the
+  // fabric admits every class, and the path is set again. Two more 256-byte writes then
+  // fill the hub's posted queue, so that a one-dword write waits in reassembly, and a
+  // one-dword TLP of the class passed behind it must reach fab_up once it has gone.
+  //
+  // The hazard is a clear that takes effect in the cycle in which a posted write passes
+  // its checks right after a TLP of the class, once in each pair of six cycles (five and
+  // a half for a read). The clear takes effect a fixed time after its access, so each
+  // round starts the stream a chosen number of cycles after a pclk edge and the access
+  // at the sixteenth edge after it, and the rounds step that number a cycle at a time.
+  localparam int RESET_ROUNDS = 40;
+  localparam int RESET_CPL_ROUNDS = 24;
+  localparam int RESET_PAIRS = 12;
+  localparam int RESET_FIRST_DELAY = 7;
+  localparam int RESET_BOUND = 600;
+
+  function automatic pta_tb_tlp one_dword_tlp(int port, int tlp_class);
+    logic [63:0] address;
+    address = 64'(32'h8000_0000 | (random32() & 32'h0FFF_FFFC));
+    case (tlp_class)
+      CLASS_P: return memory_write(next_serial(), address, 1, device_id(port));
+      CLASS_NP: return memory_read(next_serial(), address, 1, device_id(port));
+      default: return completion(next_serial(), device_id(port), 16'h0000, 1);
+    endcase
+  endfunction
+
+  function automatic pta_tb_tlp full_write(int port);
+    return memory_write(next_serial(), ROOT_ADDRESS + 64'({random32(), 12'h000}), 64, device_id(port), 1);
+  endfunction
+
+  function automatic bit reached_up(pta_tb_tlp tlp, int from);
+    for (int index = from; index < fabric.up_log.size(); index++)
+      if (tlp.same_as(fabric.up_log[index]))
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic path_reset_round(int round, int port, int tlp_class, int delay);
+    logic [31:0] counts [4];
+    logic [31:0] status;
+    longint unsigned access_start;
+    longint unsigned access_end;
+    pta_tb_entry entry;
+    pta_tb_tlp later;
+    int logged;
+    int path_least;
+    int path_most;
+    string what;
+    what = $sformatf("round %0d, path %0d of port %0d cleared and set again", round, tlp_class + 1, port);
+
+    // posted credits of the port's last round back
+    for (int waited = 0; waited < 2000 && far[port].tx_limit[CLASS_P] - far[port].tx_debit[CLASS_P] !=
+                                          far[port].initial_credit[CLASS_P]; waited++)
+      @(negedge clk);
+    far[port].clear_records();
+    fabric.set_accept(3'b110 & ~(3'd1 << tlp_class));
+
+    // stream and clear
+    @(posedge pclk);
+    @(negedge clk);
+    fork
+      begin
+        wait_cycles(delay);
+        for (int index = 0; index < 4; index++)
+          far[port].queue_tlp(full_write(port));
+        for (int waited = 0; waited < 400 && far[port].tx_queue[CLASS_P].size() != 0; waited++)
+          @(negedge clk);
+        for (int index = 0; index < RESET_PAIRS; index++) begin
+          far[port].queue_tlp(one_dword_tlp(port, CLASS_P));
+          far[port].queue_tlp(one_dword_tlp(port, tlp_class));
+        end
+        far[port].tx_turn = CLASS_P;
+      end
+    join_none
+    repeat (15)
+      @(posedge pclk);
+    @(negedge clk);
+    reg_write(adapter_register(port, AD_CTRL), {28'd0, 4'hF & ~(4'd2 << tlp_class)});
+    access_start = u_apb.access_start;
+    access_end = u_apb.access_end;
+    far[port].tx_queue[tlp_class].clear();
+    wait_sent(port, 400);
+
+    // the class's TLPs in reassembly are dropped with the path
+    for (int index = 0; index < board.lists[4].size(); index++) begin
+      entry = board.lists[4].get(index);
+      if (entry.stream == port && entry.tlp.tlp_class() == tlp_class)
+        entry.optional = 1;
+    end
+    fabric.set_accept(3'b111);
+    wait_cycles(random_range(300, 400));
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
+    far[port].restart_path(tlp_class);
+    drain(3000, what);
+    board.drop_optional();
+
+    // packets of the class taken after the clear are unknown path IDs
+    for (int index = 0; index < 4; index++)
+      reg_read(adapter_register(port, FAULT_COUNTERS[index]), counts[index]);
+    path_least = headers_after(port, 4'(tlp_class + 1), access_end);
+    path_most = headers_after(port, 4'(tlp_class + 1), access_start);
+    if (counts[0] != 0 || counts[1] != 0 || counts[2] != 0 || counts[3] < 32'(path_least) ||
+        counts[3] > 32'(path_most))
+      fail($sformatf("%s: %0d LCRC, %0d length, %0d sequence and %0d path errors (%0d to %0d path errors expected)",
+                     what, counts[0], counts[1], counts[2], counts[3], path_least, path_most));
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[8 + port])
+      reg_write(REG_IRQ_STATUS, 32'h0000_0100 << port);
+
+    // a TLP of the class behind a write waiting in reassembly
+    logged = fabric.up_log.size();
+    fabric.set_accept(3'b110);
+    far[port].queue_tlp(full_write(port));
+    far[port].queue_tlp(full_write(port));
+    far[port].queue_tlp(one_dword_tlp(port, CLASS_P));
+    wait_cycles(150);
+    later = one_dword_tlp(port, tlp_class);
+    far[port].queue_tlp(later);
+    wait_cycles(150);
+    fabric.set_accept(3'b111);
+    for (int waited = 0; waited < RESET_BOUND && !reached_up(later, logged); waited++)
+      @(negedge clk);
+    if (!reached_up(later, logged)) begin
+      fail($sformatf("%s: a %s sent after the path was set again did not reach fab_up within %0d cycles of fab_up_accept[0] rising (serial %0d)",
+                     what, (tlp_class == CLASS_CPL) ? "completion" : "read", RESET_BOUND, later.serial));
+      return;
+    end
+    drain(2000, what);
+  endtask
+
+  task automatic test_cpl_after_path_reset();
+    int turn;
+    for (int round = 0; round < RESET_ROUNDS && errors == 0; round++) begin
+      turn = (round < RESET_CPL_ROUNDS) ? round : round - RESET_CPL_ROUNDS;
+      path_reset_round(round, round % 4, (round < RESET_CPL_ROUNDS) ? CLASS_CPL : CLASS_NP, RESET_FIRST_DELAY + turn);
+    end
+    if (errors != 0)
+      return;
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 4; index++) begin
+        fabric.send(downstream_tlp(port, index));
+        far[port].queue_tlp(upstream_tlp(port, index % 3));
+      end
+    drain(4000, "traffic after the path resets");
+    for (int port = 0; port < 4; port++)
+      expect_no_faults(port, "after the path resets");
+  endtask
+
+  // A path cleared while a TLP of it is unfinished, and the adapter then stopped. Far
+  // side N sends the first packet of a 256-byte write on path 1, or of a 256-byte
+  // completion on path 3, and the second is lost on the link. AD_CTRL of adapter N clears
+  // the path 30 cycles after the packet was taken, the other paths carry traffic both
+  // ways, and CLOCK_EN[N] is cleared 50 to 400 cycles later. The cleared path keeps no
+  // TLP open, so the stop must end within the bound of every single-adapter stop, and
+  // the adapter must run on once the path is set again at both ends.
+  localparam int STOP_DISABLE_ROUNDS = 8;
+
+  task automatic stop_after_disable_round(int round, int port, int tlp_class);
+    pta_tb_tlp cut;
+    int sent_before;
+    int other;
+    string what;
+    what = $sformatf("round %0d, adapter %0d stopping with path %0d cleared in a TLP", round, port, tlp_class + 1);
+
+    // traffic both ways, then quiet
+    for (int index = 0; index < 6; index++) begin
+      fabric.send(downstream_tlp(port, index % 3));
+      far[port].queue_tlp(upstream_tlp(port, index % 3));
+    end
+    drain(4000, what);
+    wait_cycles(50);
+
+    // the first packet alone, then the clear
+    if (tlp_class == CLASS_P)
+      cut = full_write(port);
+    else
+      cut = completion(next_serial(), device_id(port), 16'h0000, 64);
+    cut.inject = INJECT_LOSE_SECOND;
+    sent_before = far[port].sent_tlps;
+    far[port].queue_tlp(cut);
+    for (int waited = 0; waited < 400 && far[port].sent_tlps == sent_before; waited++)
+      @(negedge clk);
+    wait_cycles(30);
+    reg_write(adapter_register(port, AD_CTRL), {28'd0, 4'hF & ~(4'd2 << tlp_class)});
+
+    // the other paths, then the stop
+    for (int index = 0; index < 6; index++) begin
+      other = (tlp_class + 1 + index % 2) % 3;
+      fabric.send(downstream_tlp(port, other));
+      far[port].queue_tlp(upstream_tlp(port, other));
+    end
+    wait_cycles(random_range(50, 400));
+    stop_adapter(port, what);
+    if (errors != 0)
+      return;
+    wait_cycles(100);
+
+    // back with the path set again at both ends
+    restart_adapter(port, {what, ", then running"});
+    reg_write(adapter_register(port, AD_CTRL), 32'h0000_000F);
+    far[port].restart_path(tlp_class);
+    for (int index = 0; index < 6; index++) begin
+      fabric.send(downstream_tlp(port, index % 3));
+      far[port].queue_tlp(upstream_tlp(port, index % 3));
+    end
+    drain(4000, {what, ", then running"});
+    wait_cycles(100);
+    void'(board.close_discards());
+    expect_no_faults(port, what);
+  endtask
+
+  task automatic test_stop_after_path_disable();
+    for (int round = 0; round < STOP_DISABLE_ROUNDS && errors == 0; round++)
+      stop_after_disable_round(round, round % 4, ((round + round / 4) % 2 == 0) ? CLASS_P : CLASS_CPL);
+  endtask
+
   task automatic run_with_ports_up(string name);
     start_up();
     configure_all();
@@ -3187,6 +3408,8 @@ module pta_tb;
       "stop_all_drain": test_stop_all_drain();
       "disable_stopped": test_disable_stopped();
       "disable_receiving": test_disable_receiving();
+      "cpl_after_path_reset": test_cpl_after_path_reset();
+      "stop_after_path_disable": test_stop_after_path_disable();
       default: test_path_disable_held();
     endcase
   endtask
@@ -3218,7 +3441,8 @@ module pta_tb;
       "broadcast": test_broadcast();
       "ready_drops": test_ready_drops();
       "flush": test_flush();
-      "stop_all_drain", "disable_stopped", "disable_receiving", "path_disable_held": run_with_ports_up(test_name);
+      "stop_all_drain", "disable_stopped", "disable_receiving", "path_disable_held", "cpl_after_path_reset",
+      "stop_after_path_disable": run_with_ports_up(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
