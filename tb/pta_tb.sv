@@ -3232,6 +3232,7 @@ module pta_tb;
     int logged;
     int path_least;
     int path_most;
+    string kind;
     string what;
     what = $sformatf("round %0d, path %0d of port %0d cleared and set again", round, tlp_class + 1, port);
 
@@ -3308,8 +3309,11 @@ module pta_tb;
     for (int waited = 0; waited < RESET_BOUND && !reached_up(later, logged); waited++)
       @(negedge clk);
     if (!reached_up(later, logged)) begin
+      kind = "read";
+      if (tlp_class == CLASS_CPL)
+        kind = "completion";
       fail($sformatf("%s: a %s sent after the path was set again did not reach fab_up within %0d cycles of fab_up_accept[0] rising (serial %0d)",
-                     what, (tlp_class == CLASS_CPL) ? "completion" : "read", RESET_BOUND, later.serial));
+                     what, kind, RESET_BOUND, later.serial));
       return;
     end
     drain(2000, what);
