@@ -304,10 +304,10 @@ the final revision's closure.
 Cases at the ports of release 1.1
 ---------------------------------
 
-Four cases were worked through the ports of ``pta_top`` in both revisions, at
+Six cases were worked through the ports of ``pta_top`` in both revisions, at
 tracker depths 12 and 20, after release 1.1. Each failing case is now the
 bench run of its own, which failed on the RTL before its fix. The sign-off
-command's bench check takes twelve runs, so these four run outside it
+command's bench check takes twelve runs, so these six run outside it
 (``make bench-extra``).
 
 .. list-table::
@@ -374,3 +374,25 @@ command's bench check takes twelve runs, so these four run outside it
        the rule that the registered release needs.
      - ``path_disable_held`` (64 path disables with held accepts);
        assertion in pta_rx_sender
+   * - DR-28
+     - The fabric holds ``fab_up_accept[0]`` and ``[2]`` low while port N's
+       far side sends posted writes that fill the hub's posted queue, then
+       pairs of a one-dword write and a one-dword completion. Software clears
+       the completion path while the pairs arrive and sets it again later.
+       Where the clear took effect in the cycle in which a posted write
+       passed its checks right after a completion, the count of stale
+       closures in pta_rx_order was one short and wrapped, and every later
+       completion of the port was held for good.
+     - serious
+     - The newest posted TLP's closure counts as lost only when no posted
+       TLP passes in that cycle, or when the newest one is selected alone in
+       it. The non-posted count takes the same rule.
+     - ``cpl_after_path_reset`` (24 completion and 16 request rounds)
+   * - DR-29
+     - Port N's far side sends the first packet of a 256-byte write on path 1
+       or completion on path 3, and the second is lost. Software clears that
+       path and then ``CLOCK_EN[N]``. The parser kept the path's open-TLP
+       bit, so ``CLOCK_STATUS[N]`` never fell.
+     - serious
+     - The parser clears the open-TLP bits of inactive paths every cycle.
+     - ``stop_after_path_disable`` (paths 1 and 3 on every port)

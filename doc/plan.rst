@@ -1376,58 +1376,65 @@ and a far-side model on each transport port, which is a second adapter model
 with its own credits. The partitions are tested where they stand. Each run is
 selected by ``+test=NAME``:
 
-=================== ==================================================================
-run                 covers
-=================== ==================================================================
-workload            back-to-back 256-byte posted writes on all four adapters, with the
-                    far sides sending the same back; prints
-                    ``FIGURE cycles_per_posted_write`` (the worst adapter's mean
-                    interval, target 36) and gives the activity for power
-latency             a TLP held for credits and released by one grant, without other
-                    traffic; prints ``FIGURE grant_to_first_word_cycles`` (target 8);
-                    a lone TLP that ends in half 0 leaves without waiting
-ordering            mixed P, NP and Cpl with credits and ready withheld per class at
-                    each hop; checks the passing rules, round-robin and the hub's
-                    send order and merge, with ``fab_up_accept`` per class
-errors              LCRC, length, sequence and path errors, misframed sop markers,
-                    padding, lost packets and lost grants; counters, interrupts, debit
-                    reports and credit recovery
-starve              port 0's NP credits withheld, ``TRACKER_DEPTH`` + 5 reads (the
-                    fabric's limit, 17 as built) then a posted write and a
-                    completion to port 0 and a completion to port 1, each of which
-                    must leave within 400 cycles of entering; one read more stops
-                    ``fab_dn`` and holds a write to port 3 behind it; lost packets
-                    and grants on other ports recovered by debit reports
-reset_traffic       ``rst_n`` at its minimum length at random cycles of two-way
-                    traffic and from a random start state, reinitialisation of both
-                    sides, no sequence error after, reassembly never over its size
-reset_apb           ``rst_n`` for 1 to 50 cycles at every offset of an APB write of
-                    AD_DLLP_TX and a read of a counter, ``presetn`` alone and both
-                    together, an access in the first cycle after each reset
-stop                each partition stopped in every cycle of a ``dn`` TLP, an ``up``
-                    TLP and a transport packet each way, then restarted
-dllp                DLLP transmit and receive, busy refusal, the four-entry queue, two
-                    DLLPs 45 and 2 cycles apart, overflow
-broadcast           PME_Turn_Off after posted traffic on all ports, against a full
-                    posted queue; PME_TO_Ack gathering; local messages
-ready_drops         ``tpN_tx_ready`` and ``fab_up_ready`` dropped for 1 to 3 cycles at
-                    every word of a 33-word packet and every beat of a TLP
-flush               a port disabled in mid-traffic and with its far side silent;
-                    UR completions, discards, ``sts_idle`` and ``sts_flushed``, other
-                    ports unaffected, enable ignored until the flush ends
-stop_all_drain      every adapter stopped (``CLOCK_EN`` = 0x10) while port 1, then
-                    port 3, holds complete writes behind a held ``fab_up_accept``;
-                    then four such stops in two-way traffic
-disable_stopped     a port disabled and brought up again, and a path restarted,
-                    while the adapter is stopped
-disable_receiving   48 port or path disables in the last cycles of an arriving
-                    write, which count no receive fault
-path_disable_held   64 path disables while TLPs of the class wait complete behind a
-                    held ``fab_up_accept`` bit
-=================== ==================================================================
+======================== ==================================================================
+run                      covers
+======================== ==================================================================
+workload                 back-to-back 256-byte posted writes on all four adapters, with the
+                         far sides sending the same back; prints
+                         ``FIGURE cycles_per_posted_write`` (the worst adapter's mean
+                         interval, target 36) and gives the activity for power
+latency                  a TLP held for credits and released by one grant, without other
+                         traffic; prints ``FIGURE grant_to_first_word_cycles`` (target 8);
+                         a lone TLP that ends in half 0 leaves without waiting
+ordering                 mixed P, NP and Cpl with credits and ready withheld per class at
+                         each hop; checks the passing rules, round-robin and the hub's
+                         send order and merge, with ``fab_up_accept`` per class
+errors                   LCRC, length, sequence and path errors, misframed sop markers,
+                         padding, lost packets and lost grants; counters, interrupts, debit
+                         reports and credit recovery
+starve                   port 0's NP credits withheld, ``TRACKER_DEPTH`` + 5 reads (the
+                         fabric's limit, 17 as built) then a posted write and a
+                         completion to port 0 and a completion to port 1, each of which
+                         must leave within 400 cycles of entering; one read more stops
+                         ``fab_dn`` and holds a write to port 3 behind it; lost packets
+                         and grants on other ports recovered by debit reports
+reset_traffic            ``rst_n`` at its minimum length at random cycles of two-way
+                         traffic and from a random start state, reinitialisation of both
+                         sides, no sequence error after, reassembly never over its size
+reset_apb                ``rst_n`` for 1 to 50 cycles at every offset of an APB write of
+                         AD_DLLP_TX and a read of a counter, ``presetn`` alone and both
+                         together, an access in the first cycle after each reset
+stop                     each partition stopped in every cycle of a ``dn`` TLP, an ``up``
+                         TLP and a transport packet each way, then restarted
+dllp                     DLLP transmit and receive, busy refusal, the four-entry queue, two
+                         DLLPs 45 and 2 cycles apart, overflow
+broadcast                PME_Turn_Off after posted traffic on all ports, against a full
+                         posted queue; PME_TO_Ack gathering; local messages
+ready_drops              ``tpN_tx_ready`` and ``fab_up_ready`` dropped for 1 to 3 cycles at
+                         every word of a 33-word packet and every beat of a TLP
+flush                    a port disabled in mid-traffic and with its far side silent;
+                         UR completions, discards, ``sts_idle`` and ``sts_flushed``, other
+                         ports unaffected, enable ignored until the flush ends
+stop_all_drain           every adapter stopped (``CLOCK_EN`` = 0x10) while port 1, then
+                         port 3, holds complete writes behind a held ``fab_up_accept``;
+                         then four such stops in two-way traffic
+disable_stopped          a port disabled and brought up again, and a path restarted,
+                         while the adapter is stopped
+disable_receiving        48 port or path disables in the last cycles of an arriving
+                         write, which count no receive fault
+path_disable_held        64 path disables while TLPs of the class wait complete behind a
+                         held ``fab_up_accept`` bit
+cpl_after_path_reset     40 clears of the completion or request path while TLPs of the
+                         class pass behind waiting posted writes, the clear stepped a
+                         cycle at a time; a TLP of the class sent after the path is set
+                         again must reach ``fab_up`` within 600 cycles
+stop_after_path_disable  path 1 or 3 cleared while a two-packet TLP of it is unfinished
+                         (its second packet lost), then the adapter stopped and brought
+                         back, on every port
+======================== ==================================================================
 
 The sign-off command's bench check takes at most twelve runs, so it runs the
-first twelve. The last four are run by ``make bench-extra``.
+first twelve. The last six are run by ``make bench-extra``.
 
 Assertions in the RTL:
 
