@@ -1,11 +1,11 @@
 # partition clock branches of cells
-# The tree builder hangs a partition's clock gate on the trunk, whose long
-# wires scale less from SS to FF than the short cell branches of the top's own
-# registers, so the partition lands early at SS and late at FF against them.
-# The gate is fed instead from a net near the root, through a chain of cells
-# placed evenly along the way.
+# Each partition's clock gate is fed through a chain of cells placed evenly
+# along the way from a tap, so that the partition's registers meet the mean
+# arrival of the top's own registers. A gate that flow/cts_prepare.tcl held
+# out of the tree taps the tree net chosen below; any other taps the stage
+# given.
 # CLOCK_BRANCHES: groups of partition instance, tap stage (counted from the
-# clock port), cell and cell count.
+# clock port), cell and cell count (or auto).
 set block [ord::get_db_block]
 set db [ord::get_db]
 
