@@ -27,11 +27,13 @@ global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set added {}
 
-# partition pins near their slew limits
+# partition inputs near their slew limits
 # The router's extraction reads these slews some percent below sign-off's, so
-# every final adapter pin whose slew at SS comes within ECO_SLEW_MARGIN percent
-# of its limit gets a buffer beside it: an input is driven from the buffer, an
-# output drives the buffer alone.
+# every final adapter input whose slew at SS comes within ECO_SLEW_MARGIN
+# percent of its limit is driven from a buffer beside it. An output near its
+# limit is only reported: a buffer after it would drive the base top's cells
+# that it loads, which the frozen netlist check counts as changed (run 023,
+# sts_dllp_rx_data[26] of adapter 0), so its slew is left to sign-off.
 set margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 15}]
 set report $::env(RESULTS_DIR)/5_2_route_final_eco_slew.rpt
 report_check_types -max_slew -max_count 2000 -corner WC -digits 4 > $report
@@ -51,28 +53,14 @@ set index 0
 foreach pin $near {
   lassign [split $pin /] inst_name term_name
   set iterm [[$block findInst $inst_name] findITerm $term_name]
+  if {![$iterm isInputSignal]} {
+    puts "output left unbuffered: $pin"
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  if {[$iterm isInputSignal]} {
-    set loads [get_pins $pin]
-  } else {
-    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]
-  }
-  set partition_net [$iterm getNet]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location $place \
+  lappend added [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin] -location $place \
     -buffer_name final_eco_slew_$index -net_name final_eco_slew_net_$index]
-  lappend added $buffer
-  # The loads of an output keep the name of their net, which now starts at
-  # the buffer, so that only the partition and the buffer count as changed.
-  # The new net is found from the buffer, since the router may append a
-  # number to the name that it was given.
-  if {![$iterm isInputSignal]} {
-    set net_name [$partition_net getName]
-    set buffered_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
-    $partition_net rename final_eco_slew_swap
-    $buffered_net rename $net_name
-    $partition_net rename final_eco_slew_net_$index
-  }
   incr index
 }
 
