@@ -16,6 +16,48 @@ Timing corners), and the sign-off command notes them as estimates in every run.
 The SRAMs' power is the figure that the integration notes give for each macro,
 not a measurement.
 
+After release 1.1: run 023
+--------------------------
+
+Run 023 (``runs/023-receive-mends-and-top-tree.rst``) mends two defects of
+the adapter's receive side after a path disable (design review DR-28 and
+DR-29), takes the partitions' root clock gates off the top's clock tree, and
+lays every level of both revisions out again. The partitions were laid out
+and signed off at 77ed366, the tops laid out at 8536aff (base) and 32a889d
+(final) and signed off with the testbench of 7a2b9e2, which adds two bench
+runs that the sign-off command does not take. Its sign-off command runs,
+each read in full:
+
+=================== ============ ================================================
+level               revision     run 023
+=================== ============ ================================================
+pta_adapter         base         SIGNOFF PASS at 77ed366 (28 checks; setup
+                                 +31.8 ps, hold +12.8 ps, 37.6 mW, IR 0.71% /
+                                 0.62%, 26,572 cells)
+pta_hub             both         SIGNOFF PASS at 77ed366 (28 checks; setup
+                                 +22.5 ps, hold +13.2 ps, 51.3 mW, IR 0.51% /
+                                 0.52%, 21,068 cells)
+pta_adapter         final        SIGNOFF PASS at 77ed366 (29 checks; setup
+                                 +13.3 ps, hold +13.1 ps, 38.0 mW, IR 0.71% /
+                                 0.66%, 27,557 cells, frozen outline and both
+                                 bench goals passed)
+pta_top             base         SIGNOFF PASS at 9c9fe3f (29 checks; setup
+                                 +14.9 ps, hold +3.1 ps, 209.3 mW, IR 0.78% /
+                                 0.55%, 14,673 cells of its own)
+pta_top             final        whole run still running at this commit; slack,
+                                 frozen and electrical checks alone passed
+                                 (setup +14.1 ps, hold +3.1 ps)
+=================== ============ ================================================
+
+The top's registers now stand about 650 ps after the clock port at SS and
+about 357 ps at FF, against about 820 ps at SS in run 022, and every
+partition's registers stand within 21 ps of them at SS and 12 ps at FF in
+the base top's own timing. Flat timing, each revision linked with its
+partitions' sign-off netlists and parasitics, passes: base setup +4.6 ps at SS
+(``tp3_tx_ready``) and hold +12.3 ps at FF, final setup +2.1 ps at SS
+(``tp3_tx_ready``) and hold +13.1 ps at FF. The sections after this one record runs
+022 and 021 and release 1.1.
+
 After release 1.1: run 022
 --------------------------
 
@@ -53,7 +95,7 @@ and 9.8 ps at FF, with every level's registers within 43 ps of the top's. The
 run record gives the cause: the top's tree now reaches its registers about
 820 ps after the clock port at SS, and the 5% derate on the launch and capture
 clock paths, which share only the root buffer, leaves ``fab_dn_valid`` a
-window of 4.5 ps. The sections after this one record run 021 and release 1.1.
+window of 4.5 ps.
 
 After release 1.1: run 021
 --------------------------

@@ -8,9 +8,9 @@ Rows of runs 008, 010, 011, 016, 018 and 020 at the routed stage give the sign-o
 slack (setup at SS, hold at the worst corner) and the flow's global-route
 overflow and router faults (runs 016 and 018: the sign-off router-violation count). Rows of run 013 give the flow's two-corner view
 after the round of repair on the extracted routes. The partition rows of
-run 022 give their whole sign-off runs, the top rows the sign-off command's
-slack check run alone (``--only slack``), TNS as the sum of the misses that it
-prints.
+runs 022 and 023 give their whole sign-off runs, the top rows the sign-off
+command's slack check run alone (``--only slack``), TNS as the sum of the
+misses that it prints.
 
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC count area             commit or working state
@@ -67,6 +67,14 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 022 pta_top     routed        -58.2    -1,459   +10.5     not read       not read  not read         working copy, t3
 022 pta_top     routed        -41.2    -461.3   +9.9      not read       not read  not read         working copy, t4
 022 pta_top     routed        -31.6    -128.3   +10.7     not read       not read  not read         96600b0, t2, final
+023 pta_adapter routed        +31.8    0        +12.8     not read       0         4,588 um2        77ed366
+023 pta_hub     routed        +22.5    0        +13.2     not read       0         4,270 um2        77ed366
+023 pta_adapter routed        +13.3    0        +13.1     not read       0         4,748 um2        77ed366, final
+023 pta_top     routed        +25.8    0        -4.6      not read       not read  not read         working copy, c2
+023 pta_top     routed        +27.7    0        -4.2      not read       not read  not read         working copy, c3
+023 pta_top     routed        +24.4    0        -0.8      not read       not read  not read         working copy, c4
+023 pta_top     routed        +14.9    0        +3.1      not read       not read  not read         8536aff, c5
+023 pta_top     routed        +14.1    0        +3.1      not read       not read  not read         32a889d, c5, final
 === =========== ============= ======== ======== ========= ============== ========= ================ =======================
 
 - 001-hub-congestion-cause
@@ -92,3 +100,4 @@ run level       stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC cou
 - 020-hub-clock-branch
 - 021-flat-timing-reference
 - 022-stop-disable-mends
+- 023-receive-mends-and-top-tree
