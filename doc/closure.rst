@@ -44,9 +44,9 @@ pta_adapter         final        SIGNOFF PASS at 77ed366 (29 checks; setup
 pta_top             base         SIGNOFF PASS at 9c9fe3f (29 checks; setup
                                  +14.9 ps, hold +3.1 ps, 209.3 mW, IR 0.78% /
                                  0.55%, 14,673 cells of its own)
-pta_top             final        whole run still running at this commit; slack,
-                                 frozen and electrical checks alone passed
-                                 (setup +14.1 ps, hold +3.1 ps)
+pta_top             final        SIGNOFF PASS at 32a889d (30 checks; setup
+                                 +14.1 ps, hold +3.1 ps, 210.9 mW, IR 0.78% /
+                                 0.55%, frozen against the base top passed)
 =================== ============ ================================================
 
 The top's registers now stand about 650 ps after the clock port at SS and

@@ -158,8 +158,8 @@ pta_adapter-base    77ed366  SIGNOFF PASS, 28 checks (setup +31.8 ps, hold +12.8
 pta_hub-base        77ed366  SIGNOFF PASS, 28 checks (setup +22.5 ps, hold +13.2 ps)
 pta_adapter-final   77ed366  SIGNOFF PASS, 29 checks (setup +13.3 ps, hold +13.1 ps)
 pta_top-base        9c9fe3f  SIGNOFF PASS, 29 checks (setup +14.9 ps, hold +3.1 ps)
-pta_top-final       32a889d  whole run still running at this commit (slack, frozen and
-                             electrical checks alone passed: setup +14.1 ps, hold +3.1 ps)
+pta_top-final       32a889d  SIGNOFF PASS, 30 checks passed (frozen netlist, placement and
+                             outline among them), 14:50 to 17:16 UTC
 flat timing, base            PASS: setup +4.6 ps at SS, hold +12.3 ps at FF
 flat timing, final           PASS: setup +2.1 ps at SS, hold +13.1 ps at FF
 scan shift                   PASS at every level of both revisions

@@ -60,16 +60,16 @@ pta_top-base,timed_endpoints,26314
 pta_top-base,wire_length_um,407132
 pta_top-final,bench_cycles_per_posted_write,35.94
 pta_top-final,bench_grant_to_first_word_cycles,7
-pta_top-final,cell_area_um2,3087.23
+pta_top-final,cell_area_um2,3082.82
 pta_top-final,core_area_um2,133677
 pta_top-final,die_area_um2,135432
 pta_top-final,excepted_endpoints,380
 pta_top-final,exceptions,10
-pta_top-final,hold_slack_ns,0.01004
+pta_top-final,hold_slack_ns,0.003082
 pta_top-final,max_delays_ns,0.8888
 pta_top-final,period_ns,0.8888
-pta_top-final,power_mw,210.643
-pta_top-final,setup_slack_ns,0.00371
-pta_top-final,synth_cells,15421
-pta_top-final,timed_endpoints,26170
-pta_top-final,wire_length_um,407085
+pta_top-final,power_mw,210.878
+pta_top-final,setup_slack_ns,0.014125
+pta_top-final,synth_cells,14676
+pta_top-final,timed_endpoints,26314
+pta_top-final,wire_length_um,407139
